@@ -30,8 +30,9 @@ module minerva_ffe_lane
   localparam int WEIGHT_SHIFT = TAP_BITS - X_BITS;
 
   // TAP ORDER
-  // Lane 0 reads taps 2 and 3 first. The first two steps then always take samples that a pass
-  // start clears, so taps read before the pass start is known can never reach the sum.
+  // Lane 0 reads taps 2 and 3 first, so the first two steps of every lane take samples that a
+  // pass start clears. Their taps are formed before the pass start is known and cannot reach
+  // the sum. Taps 0 and 1 follow in steps 2 and 3, whose older-error products are masked.
   function automatic int tap_of(int step);
     if (LANE == 0) begin
       if (step < 2) begin

@@ -28,7 +28,7 @@ module minerva_lane_adder
   localparam int FEEDBACK_SHIFT = 7;
   localparam int TERMS = 2 * MAC_LANES;
 
-  // The imaginary products enter the real sum inverted. The missing +1 of each, one per lane
+  // The w_q x_q products enter the real sum inverted. The missing +1 of each, one per lane
   // and step, is added once with the rounding constant.
   localparam logic [ACC_BITS-1:0] START_I = ACC_BITS'((1 << (ROUND_SHIFT - 1)) + STEPS * MAC_LANES);
   localparam logic [ACC_BITS-1:0] START_Q = ACC_BITS'(1 << (ROUND_SHIFT - 1));
