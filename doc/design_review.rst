@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before the RTL was
+written, by reading and recomputing its budgets. Each finding below has its
+failing case, its severity, what we changed, and the test or run that now
+covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
+Entries marked *open* have no covering run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - LMS updates timed in cycles: in Track, symbol n+1 already uses the
+       update from e(n), and the fixed regressor offsets pick samples one and
+       two symbols too old. The same happens at replay gaps and at the change
+       from Replay to Track.
+     - high
+     - Updates are counted in symbols. The update from e(n) is applied just
+       before symbol n+2 reads each tap, and the regressor offset follows the
+       symbols that entered the delay line since n. The DFE taps and the
+       phase loop follow the same rule.
+     - bench ``qam64``, ``qam16`` (Train, Replay, Track, bit for bit against
+       the model); equalizer unit bench with random gaps at 2, 3 and 4 lanes
+   * - R2
+     - Track write and read do not fit the replay slots: either the live path
+       grows to 18 to 21 cycles or a tracked symbol meets the last replayed
+       one in the MAC lanes with stale DFE feedback.
+     - high
+     - The interval counter is aligned to the symbol strobe. The capture
+       write is the last cycle of an interval and the read the first.
+     - bench ``workload`` (FIGURE live_latency_cycles), ``qam64`` (catch-up
+       next to a capture write)
+   * - R3
+     - East port back-pressure: with llr_ready registered at its pin, a word
+       is overwritten when llr_ready falls in a stream.
+     - high
+     - Output register and two-entry skid buffer, bypassed when empty; the
+       read logic counts words in flight.
+     - bench ``qam16`` (llr_ready dropped in every phase of a stream, random
+       back-pressure)
+   * - R4
+     - Buffer fullness and symbols in flight ignored: a long stall in Track
+       loses an LLR, a short burst ends with symbols never replayed, an abort
+       leaves stale words for the next burst.
+     - high
+     - A read is issued only with room for it and every symbol in flight;
+       Track returns to Replay; Drain waits for the burst end, equal
+       pointers and the last LLR write; abort clears the pipeline before the
+       gates close; capture stops at 1,024 waiting symbols with a status bit.
+     - bench ``short``, ``overflow``, ``abort``, ``workload`` (stall that fills
+       the LLR buffer)
+   * - R5
+     - A one-sided reset corrupts an access across the ring crossing.
+     - high
+     - Held address and data registers have no reset; the core reset is
+       synchronized into clk_ring and withdraws the request; minimum reset
+       lengths cover the synchronizers and the handshake.
+     - bench ``reset_core``, ``reset_ring``, ``reset_both``
+   * - R6
+     - Back-to-back ring writes outrun the four-phase crossing.
+     - high
+     - The ring node answers not ready while the crossing is busy, and the
+       ring master retries.
+     - bench ``ring``
+   * - R7
+     - The acquisition gate opens after the one-cycle burst-start strobe, so
+       acquisition misses it and can fire on a stale correlator peak.
+     - medium
+     - The always-on sample port holds each sample and the burst-start flag
+       until the next valid sample; acquisition clears its state on its
+       first cycle in Acquire.
+     - bench ``short`` (back-to-back bursts with different timing offsets)
+   * - R8
+     - The west trunk tap at W/4 fell inside the symbol-buffer column.
+     - high
+     - The symbol buffer is split into a south-west and a north-west pair
+       with the sample port and acquisition between them; the four taps lie
+       on legal sites.
+     - ``scripts/check_floorplan.py`` in CI
+   * - R9
+     - Regional trees built one by one differ by 0.35 to 0.47 ns and break
+       the 0.6 ns skew budget.
+     - high
+     - A scripted step pads each shorter regional tree at its root to the
+       longest, within a split of 0.10 ns between gates, 0.20 ns between
+       trees, 0.15 ns within a tree and 0.15 ns of SRAM lead.
+     - *open*: needs the routed layout and the clock script
+   * - R10
+     - The equalizer band started at 56% while the east side was nearly
+       empty.
+     - high
+     - Ring node, register bank and burst control move above the LLR pair;
+       the equalizer band widens to x 750 to 1,450.
+     - first placed run (density and congestion in ``runs/``)
+   * - R11
+     - Clocking the register bank in idle listen breaks the 15% power
+       target.
+     - high
+     - The register bank has its own clock gate, opened for one cycle on
+       each ring write and at burst start.
+     - *open*: needs the idle-listen power script on the final netlist
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With llr_ready registered at its pin, the output register either shows
+       a taken word twice or replaces a word before it is taken.
+     - high
+     - The raw llr_ready advances the output register and the skid buffer;
+       the registered copy only throttles the SRAM reads.
+     - bench ``qam16`` (handshake checked every cycle)
+   * - S2
+     - A phase correction due one replay interval after the error leaves one
+       cycle for the whole phase loop at 4 lanes.
+     - high
+     - The correction from symbol n is first used by symbol n+4, in every
+       state; the model counts it the same way.
+     - bench ``qam64``, ``qam16``; derotator unit bench
+   * - S3
+     - Nothing defines the end of a burst, so a block that waits for
+       sample_valid to stop never reaches Drain.
+     - medium
+     - A burst ends when sample_valid has been absent for 72 cycles; the
+       front end must stop sample_valid after each burst.
+     - bench ``qam64``, ``short`` (Drain and the next burst)
+   * - S4
+     - Repeated training passes start from the phase and delay line of the
+       previous pass, so extra passes do not help.
+     - medium
+     - At each pass start the phase accumulator returns to zero, pending
+       phase and LMS updates are dropped, the delay line and decision history
+       are cleared, and the taps are kept.
+     - bench ``qam64``, ``qam16`` (four passes, bit for bit against the
+       model)
