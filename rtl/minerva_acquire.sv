@@ -15,8 +15,8 @@ module minerva_acquire (
   localparam int PARTIAL_BITS = 16;
   localparam int COMBINED_BITS = 21;
   localparam int TERM_BITS = 14;           // D component after the shift by 7
-  localparam int CORRELATION_BITS = 18;
-  localparam int METRIC_BITS = 19;
+  localparam int CORRELATION_BITS = 16;
+  localparam int METRIC_BITS = 16;
   localparam int P_BITS = 26;
   localparam int CORDIC_BITS = 18;
   localparam int ANGLE_BITS = 16;
@@ -280,19 +280,14 @@ module minerva_acquire (
   end
 
   // CORDIC VECTORING
-  // A quarter-turn pre-rotation into the right half plane, then fourteen iterations of two
-  // cycles each: the shifted and signed steps are registered before they are added.
+  // A quarter-turn pre-rotation into the right half plane, then fourteen iterations, one per cycle.
   logic                   cordic_load;
   logic                   cordic_busy;
-  logic                   cordic_add;
   logic                   cordic_finish;
   logic [3:0]             iteration;
   logic [CORDIC_BITS-1:0] cordic_x;
   logic [CORDIC_BITS-1:0] cordic_y;
   logic [ANGLE_BITS-1:0]  angle;
-  logic [CORDIC_BITS-1:0] step_x;
-  logic [CORDIC_BITS-1:0] step_y;
-  logic [ANGLE_BITS-1:0]  step_angle;
   logic [P_BITS-1:0]      scaled_re;
   logic [P_BITS-1:0]      scaled_im;
   logic [CORDIC_BITS-1:0] start_x;
@@ -313,38 +308,29 @@ module minerva_acquire (
     if (!rst_n) begin
       cordic_load <= 1'b0;
       cordic_busy <= 1'b0;
-      cordic_add <= 1'b0;
       cordic_finish <= 1'b0;
       iteration <= 4'd0;
     end else if (start) begin
       cordic_load <= 1'b0;
       cordic_busy <= 1'b0;
-      cordic_add <= 1'b0;
       cordic_finish <= 1'b0;
       iteration <= 4'd0;
     end else begin
       cordic_load <= p_done;
-      cordic_finish <= cordic_add && (iteration == 4'd13);
+      cordic_finish <= cordic_busy && (iteration == 4'd13);
       if (cordic_load) begin
         cordic_busy <= 1'b1;
-        cordic_add <= 1'b0;
         iteration <= 4'd0;
       end else if (cordic_busy) begin
-        cordic_add <= ~cordic_add;
-        if (cordic_add) begin
-          iteration <= iteration + 4'd1;
-          if (iteration == 4'd13) begin
-            cordic_busy <= 1'b0;
-          end
+        iteration <= iteration + 4'd1;
+        if (iteration == 4'd13) begin
+          cordic_busy <= 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    step_x <= rotate_down ? shifted_y : -shifted_y;
-    step_y <= rotate_down ? -shifted_x : shifted_x;
-    step_angle <= rotate_down ? atan(iteration) : -atan(iteration);
     if (cordic_load) begin
       if (!start_x[CORDIC_BITS-1]) begin
         cordic_x <= start_x;
@@ -359,10 +345,14 @@ module minerva_acquire (
         cordic_y <= start_x;
         angle <= -QUARTER_TURN;
       end
-    end else if (cordic_busy && cordic_add) begin
-      cordic_x <= cordic_x + step_x;
-      cordic_y <= cordic_y + step_y;
-      angle <= angle + step_angle;
+    end else if (cordic_busy && rotate_down) begin
+      cordic_x <= cordic_x + shifted_y;
+      cordic_y <= cordic_y - shifted_x;
+      angle <= angle + atan(iteration);
+    end else if (cordic_busy) begin
+      cordic_x <= cordic_x - shifted_y;
+      cordic_y <= cordic_y + shifted_x;
+      angle <= angle - atan(iteration);
     end
   end
 

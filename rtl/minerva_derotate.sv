@@ -21,11 +21,14 @@ module minerva_derotate
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int TABLE_BITS = 10;
-  localparam int TRIG_BITS = 11;         // signed sine and cosine, 1.0 = 1023
-  localparam int LOW_BITS = 5;           // unsigned low part of sine and cosine
-  localparam int PART_BITS = X_BITS + 6;  // product with a 6-bit signed part
-  localparam int SUM_BITS = X_BITS + TRIG_BITS + 1;
+  localparam int TABLE_BITS = 10;        // sine and cosine magnitude, 1.0 = 1023
+  localparam int TRIPLE_BITS = 12;       // three times a magnitude
+  localparam int ROW_BITS = 13;          // signed multiple of a magnitude
+  localparam int SUM_BITS = 23;          // x_i cos + x_q sin + 512, exact
+  localparam int HIGH_BITS = SUM_BITS - 10;
+
+  // Sign-extension constant of the eight product rows, with the rounding constant 512 taken out
+  localparam logic [SUM_BITS-1:0] SIGN_CONSTANT = SUM_BITS'(-(2 * ((1 << 12) + (1 << 15) + (1 << 18) + (1 << 21))));
 
   // TABLES
   // gain index steps of 1.5 dB, 32 is unity
@@ -51,95 +54,95 @@ module minerva_derotate
     endcase
   endfunction
 
-  // round(1023 cos(2 pi k / 256)) for k = 0 .. 64
-  function automatic logic [TABLE_BITS-1:0] quarter_cosine(input logic [6:0] index);
+  // round(1023 cos(2 pi k / 256)) for k = 0 .. 32
+  function automatic logic [TABLE_BITS-1:0] octant_cosine(input logic [5:0] index);
     case (index)
-      7'd0: return 10'd1023;
-      7'd1: return 10'd1023;
-      7'd2: return 10'd1022;
-      7'd3: return 10'd1020;
-      7'd4: return 10'd1018;
-      7'd5: return 10'd1015;
-      7'd6: return 10'd1012;
-      7'd7: return 10'd1008;
-      7'd8: return 10'd1003;
-      7'd9: return 10'd998;
-      7'd10: return 10'd992;
-      7'd11: return 10'd986;
-      7'd12: return 10'd979;
-      7'd13: return 10'd971;
-      7'd14: return 10'd963;
-      7'd15: return 10'd954;
-      7'd16: return 10'd945;
-      7'd17: return 10'd935;
-      7'd18: return 10'd925;
-      7'd19: return 10'd914;
-      7'd20: return 10'd902;
-      7'd21: return 10'd890;
-      7'd22: return 10'd877;
-      7'd23: return 10'd864;
-      7'd24: return 10'd851;
-      7'd25: return 10'd836;
-      7'd26: return 10'd822;
-      7'd27: return 10'd806;
-      7'd28: return 10'd791;
-      7'd29: return 10'd775;
-      7'd30: return 10'd758;
-      7'd31: return 10'd741;
-      7'd32: return 10'd723;
-      7'd33: return 10'd705;
-      7'd34: return 10'd687;
-      7'd35: return 10'd668;
-      7'd36: return 10'd649;
-      7'd37: return 10'd629;
-      7'd38: return 10'd609;
-      7'd39: return 10'd589;
-      7'd40: return 10'd568;
-      7'd41: return 10'd547;
-      7'd42: return 10'd526;
-      7'd43: return 10'd504;
-      7'd44: return 10'd482;
-      7'd45: return 10'd460;
-      7'd46: return 10'd437;
-      7'd47: return 10'd415;
-      7'd48: return 10'd391;
-      7'd49: return 10'd368;
-      7'd50: return 10'd345;
-      7'd51: return 10'd321;
-      7'd52: return 10'd297;
-      7'd53: return 10'd273;
-      7'd54: return 10'd249;
-      7'd55: return 10'd224;
-      7'd56: return 10'd200;
-      7'd57: return 10'd175;
-      7'd58: return 10'd150;
-      7'd59: return 10'd125;
-      7'd60: return 10'd100;
-      7'd61: return 10'd75;
-      7'd62: return 10'd50;
-      7'd63: return 10'd25;
-      7'd64: return 10'd0;
+      6'd0: return 10'd1023;
+      6'd1: return 10'd1023;
+      6'd2: return 10'd1022;
+      6'd3: return 10'd1020;
+      6'd4: return 10'd1018;
+      6'd5: return 10'd1015;
+      6'd6: return 10'd1012;
+      6'd7: return 10'd1008;
+      6'd8: return 10'd1003;
+      6'd9: return 10'd998;
+      6'd10: return 10'd992;
+      6'd11: return 10'd986;
+      6'd12: return 10'd979;
+      6'd13: return 10'd971;
+      6'd14: return 10'd963;
+      6'd15: return 10'd954;
+      6'd16: return 10'd945;
+      6'd17: return 10'd935;
+      6'd18: return 10'd925;
+      6'd19: return 10'd914;
+      6'd20: return 10'd902;
+      6'd21: return 10'd890;
+      6'd22: return 10'd877;
+      6'd23: return 10'd864;
+      6'd24: return 10'd851;
+      6'd25: return 10'd836;
+      6'd26: return 10'd822;
+      6'd27: return 10'd806;
+      6'd28: return 10'd791;
+      6'd29: return 10'd775;
+      6'd30: return 10'd758;
+      6'd31: return 10'd741;
+      6'd32: return 10'd723;
+      default: return '0;
+    endcase
+  endfunction
+
+  // round(1023 sin(2 pi k / 256)) for k = 0 .. 32
+  function automatic logic [TABLE_BITS-1:0] octant_sine(input logic [5:0] index);
+    case (index)
+      6'd0: return 10'd0;
+      6'd1: return 10'd25;
+      6'd2: return 10'd50;
+      6'd3: return 10'd75;
+      6'd4: return 10'd100;
+      6'd5: return 10'd125;
+      6'd6: return 10'd150;
+      6'd7: return 10'd175;
+      6'd8: return 10'd200;
+      6'd9: return 10'd224;
+      6'd10: return 10'd249;
+      6'd11: return 10'd273;
+      6'd12: return 10'd297;
+      6'd13: return 10'd321;
+      6'd14: return 10'd345;
+      6'd15: return 10'd368;
+      6'd16: return 10'd391;
+      6'd17: return 10'd415;
+      6'd18: return 10'd437;
+      6'd19: return 10'd460;
+      6'd20: return 10'd482;
+      6'd21: return 10'd504;
+      6'd22: return 10'd526;
+      6'd23: return 10'd547;
+      6'd24: return 10'd568;
+      6'd25: return 10'd589;
+      6'd26: return 10'd609;
+      6'd27: return 10'd629;
+      6'd28: return 10'd649;
+      6'd29: return 10'd668;
+      6'd30: return 10'd687;
+      6'd31: return 10'd705;
+      6'd32: return 10'd723;
       default: return '0;
     endcase
   endfunction
 
   // ARITHMETIC
-  // Products are formed from radix-4 Booth digits and summed in carry-save form with a single
+  // Products are formed from Booth digits and summed in carry-save form with a single
   // carry-propagate adder, because chained adders do not fit one cycle at the slow corner.
-  function automatic logic [SUM_BITS-1:0] carry_save_sum(input logic [SUM_BITS-1:0] a,
-                                                         input logic [SUM_BITS-1:0] b,
-                                                         input logic [SUM_BITS-1:0] c);
-    return a ^ b ^ c;
+  function automatic logic [2:0] booth_digit(input logic high, input logic middle, input logic low);
+    return {high && !(middle && low), (high && !middle && !low) || (!high && middle && low), middle ^ low};
   endfunction
 
-  function automatic logic [SUM_BITS-1:0] carry_save_carry(input logic [SUM_BITS-1:0] a,
-                                                           input logic [SUM_BITS-1:0] b,
-                                                           input logic [SUM_BITS-1:0] c);
-    return ((a & b) | (a & c) | (b & c)) << 1;
-  endfunction
-
-  // Booth row, digit {negative, double, single}
-  function automatic logic [SUM_BITS-1:0] booth_row(input logic [X_BITS-1:0] sample,
+  // Booth row of a sample, digit {negative, double, single}
+  function automatic logic [SUM_BITS-1:0] gain_row(input logic [X_BITS-1:0] sample,
                                                     input logic [2:0] digit,
                                                     input int k);
     logic [SUM_BITS-1:0] magnitude;
@@ -152,8 +155,16 @@ module minerva_derotate
     return (digit[2] ? ~magnitude : magnitude) << (2 * k);
   endfunction
 
-  function automatic logic [2:0] booth_digit(input logic high, input logic middle, input logic low);
-    return {high && !(middle && low), (high && !middle && !low) || (!high && middle && low), middle ^ low};
+  function automatic logic [SUM_BITS-1:0] carry_save_sum(input logic [SUM_BITS-1:0] a,
+                                                         input logic [SUM_BITS-1:0] b,
+                                                         input logic [SUM_BITS-1:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [SUM_BITS-1:0] carry_save_carry(input logic [SUM_BITS-1:0] a,
+                                                           input logic [SUM_BITS-1:0] b,
+                                                           input logic [SUM_BITS-1:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
   // The table values stay below 160, so four digits cover them with a non-negative top digit.
@@ -174,7 +185,7 @@ module minerva_derotate
     digit[2] = booth_digit(factor[5], factor[4], factor[3]);
     digit[3] = {1'b0, (factor[6] && factor[5]) || factor[7], factor[6] ^ factor[5]};
     for (int k = 0; k < 4; k++) begin
-      row[k] = booth_row({{(X_BITS-10){sample[9]}}, sample}, digit[k], k);
+      row[k] = gain_row({{(X_BITS-10){sample[9]}}, sample}, digit[k], k);
     end
     row[1][0] = digit[0][2];
     row[2][2] = digit[1][2];
@@ -188,87 +199,107 @@ module minerva_derotate
     return total[X_BITS+4:5];
   endfunction
 
-  // Sample times a 6-bit signed part
-  function automatic logic [PART_BITS-1:0] part_product(input logic [X_BITS-1:0] sample, input logic [5:0] part);
-    logic [2:0]          digit [3];
-    logic [SUM_BITS-1:0] row [3];
-    logic [SUM_BITS-1:0] correction;
-    logic [SUM_BITS-1:0] sum1;
-    logic [SUM_BITS-1:0] carry1;
-    logic [SUM_BITS-1:0] sum2;
-    logic [SUM_BITS-1:0] carry2;
-    logic [SUM_BITS-1:0] total;
-    digit[0] = booth_digit(part[1], part[0], 1'b0);
-    digit[1] = booth_digit(part[3], part[2], part[1]);
-    digit[2] = booth_digit(part[5], part[4], part[3]);
-    correction = '0;
+  // Radix-8 Booth digit {negative, four, three, two, one} of a sample, from bits 3k+2 .. 3k-1
+  function automatic logic [4:0] radix8_digit(input logic [3:0] bits);
+    logic signed [4:0] value;
+    logic [2:0]        magnitude;
+    value = -5'sd4 * $signed({4'b0000, bits[3]}) + 5'sd2 * $signed({4'b0000, bits[2]})
+          + $signed({4'b0000, bits[1]}) + $signed({4'b0000, bits[0]});
+    magnitude = value[4] ? 3'(-value) : 3'(value);
+    return {value[4], magnitude == 3'd4, magnitude == 3'd3, magnitude == 3'd2, magnitude == 3'd1};
+  endfunction
+
+  // Multiple of a magnitude picked by a digit, inverted when the product is negative
+  function automatic logic [ROW_BITS-1:0] radix8_row(input logic [4:0] digit, input logic [TRIPLE_BITS-1:0] magnitude,
+                                                     input logic [TRIPLE_BITS-1:0] triple, input logic negative);
+    logic [ROW_BITS-1:0] multiple;
+    multiple = '0;
+    if (digit[0]) begin
+      multiple = ROW_BITS'(magnitude);
+    end else if (digit[1]) begin
+      multiple = ROW_BITS'({magnitude, 1'b0});
+    end else if (digit[2]) begin
+      multiple = ROW_BITS'(triple);
+    end else if (digit[3]) begin
+      multiple = ROW_BITS'({magnitude, 2'b00});
+    end
+    return negative ? ~multiple : multiple;
+  endfunction
+
+  // Carry-save sum of a * ma + b * mb + 512: bits 22:10 of both vectors and the carry into bit 10.
+  // a and b are recoded into four radix-8 digits each, and ma, mb are table magnitudes with
+  // their triples and signs. A negative row is inverted with its sign bit flipped, and one
+  // constant row restores the sign extension. Its +1 sits in a free low bit of the other
+  // product's next row.
+  function automatic logic [2*HIGH_BITS:0] product_pair(input logic [X_BITS-1:0] a, input logic [TABLE_BITS-1:0] magnitude_a,
+                                                        input logic [TRIPLE_BITS-1:0] triple_a, input logic negative_a,
+                                                        input logic [X_BITS-1:0] b, input logic [TABLE_BITS-1:0] magnitude_b,
+                                                        input logic [TRIPLE_BITS-1:0] triple_b, input logic negative_b);
+    logic [4:0]          digit_a [4];
+    logic [4:0]          digit_b [4];
+    logic [ROW_BITS-1:0] part_a [4];
+    logic [ROW_BITS-1:0] part_b [4];
+    logic                flip_a [4];
+    logic                flip_b [4];
+    logic [SUM_BITS-1:0] row [9];
+    logic [SUM_BITS-1:0] level1 [6];
+    logic [SUM_BITS-1:0] level2 [4];
+    logic [SUM_BITS-1:0] level3 [3];
+    logic [SUM_BITS-1:0] sum;
+    logic [SUM_BITS-1:0] carry;
+    logic [10:0]         low;
+    for (int k = 0; k < 4; k++) begin
+      digit_a[k] = radix8_digit({a[3*k+2], a[3*k+1], a[3*k], (k == 0) ? 1'b0 : a[3*k-1]});
+      digit_b[k] = radix8_digit({b[3*k+2], b[3*k+1], b[3*k], (k == 0) ? 1'b0 : b[3*k-1]});
+      flip_a[k] = digit_a[k][4] ^ negative_a;
+      flip_b[k] = digit_b[k][4] ^ negative_b;
+      part_a[k] = radix8_row(digit_a[k], TRIPLE_BITS'(magnitude_a), triple_a, flip_a[k]);
+      part_b[k] = radix8_row(digit_b[k], TRIPLE_BITS'(magnitude_b), triple_b, flip_b[k]);
+    end
+    row[0] = SUM_BITS'({~part_a[0][ROW_BITS-1], part_a[0][ROW_BITS-2:0]});
+    row[1] = SUM_BITS'({~part_b[0][ROW_BITS-1], part_b[0][ROW_BITS-2:0]});
+    for (int k = 1; k < 4; k++) begin
+      row[2*k] = SUM_BITS'({~part_a[k][ROW_BITS-1], part_a[k][ROW_BITS-2:0], 2'b00, flip_b[k-1]}) << (3 * k - 3);
+      row[2*k+1] = SUM_BITS'({~part_b[k][ROW_BITS-1], part_b[k][ROW_BITS-2:0], 2'b00, flip_a[k-1]}) << (3 * k - 3);
+    end
+    row[8] = SIGN_CONSTANT | SUM_BITS'({flip_a[3] || flip_b[3], !(flip_a[3] ^ flip_b[3]), 9'd0});
     for (int k = 0; k < 3; k++) begin
-      row[k] = booth_row(sample, digit[k], k);
-      correction[2*k] = digit[k][2];
+      level1[2*k] = carry_save_sum(row[3*k], row[3*k+1], row[3*k+2]);
+      level1[2*k+1] = carry_save_carry(row[3*k], row[3*k+1], row[3*k+2]);
     end
-    sum1 = carry_save_sum(row[0], row[1], row[2]);
-    carry1 = carry_save_carry(row[0], row[1], row[2]);
-    sum2 = carry_save_sum(sum1, carry1, correction);
-    carry2 = carry_save_carry(sum1, carry1, correction);
-    total = sum2 + carry2;
-    return total[PART_BITS-1:0];
+    for (int k = 0; k < 2; k++) begin
+      level2[2*k] = carry_save_sum(level1[3*k], level1[3*k+1], level1[3*k+2]);
+      level2[2*k+1] = carry_save_carry(level1[3*k], level1[3*k+1], level1[3*k+2]);
+    end
+    level3[0] = carry_save_sum(level2[0], level2[1], level2[2]);
+    level3[1] = carry_save_carry(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    sum = carry_save_sum(level3[0], level3[1], level3[2]);
+    carry = carry_save_carry(level3[0], level3[1], level3[2]);
+    low = {1'b0, sum[9:0]} + {1'b0, carry[9:0]};
+    return {sum[SUM_BITS-1:10], carry[SUM_BITS-1:10], low[10]};
   endfunction
 
-  // Rounded, saturated sum of two split products
-  function automatic logic [X_BITS-1:0] combine(input logic [PART_BITS-1:0] high_a,
-                                                input logic [PART_BITS-1:0] low_a,
-                                                input logic [PART_BITS-1:0] high_b,
-                                                input logic [PART_BITS-1:0] low_b,
-                                                input logic subtract);
-    logic [SUM_BITS-1:0] term [4];
-    logic [SUM_BITS-1:0] constant;
-    logic [SUM_BITS-1:0] sum1;
-    logic [SUM_BITS-1:0] carry1;
-    logic [SUM_BITS-1:0] sum2;
-    logic [SUM_BITS-1:0] carry2;
-    logic [SUM_BITS-1:0] sum3;
-    logic [SUM_BITS-1:0] carry3;
-    logic [SUM_BITS-1:0] total;
-    logic [SUM_BITS-11:0] shifted;
-    term[0] = SUM_BITS'($signed(high_a)) << LOW_BITS;
-    term[1] = SUM_BITS'($signed(low_a));
-    term[2] = SUM_BITS'($signed(high_b)) << LOW_BITS;
-    term[3] = SUM_BITS'($signed(low_b));
-    constant = SUM_BITS'(512);
-    if (subtract) begin
-      term[2] = ~term[2];
-      term[3] = ~term[3];
-      constant = SUM_BITS'(514);
-    end
-    sum1 = carry_save_sum(term[0], term[1], term[2]);
-    carry1 = carry_save_carry(term[0], term[1], term[2]);
-    sum2 = carry_save_sum(sum1, carry1, term[3]);
-    carry2 = carry_save_carry(sum1, carry1, term[3]);
-    sum3 = carry_save_sum(sum2, carry2, constant);
-    carry3 = carry_save_carry(sum2, carry2, constant);
-    total = sum3 + carry3;
-    shifted = total[SUM_BITS-1:10];
-    if (shifted[SUM_BITS-11:X_BITS-1] == '0 || shifted[SUM_BITS-11:X_BITS-1] == '1) begin
-      return shifted[X_BITS-1:0];
-    end
-    return shifted[SUM_BITS-11] ? {1'b1, {(X_BITS-1){1'b0}}} : {1'b0, {(X_BITS-1){1'b1}}};
+  function automatic logic [TRIPLE_BITS-1:0] triple(input logic [TABLE_BITS-1:0] magnitude);
+    return TRIPLE_BITS'(magnitude) + TRIPLE_BITS'({magnitude, 1'b0});
   endfunction
 
-  // Quarter-wave cosine and sine
-  function automatic logic [2*TRIG_BITS-1:0] cos_sin(input logic [7:0] index);
-    logic [TABLE_BITS-1:0] near_value;
-    logic [TABLE_BITS-1:0] far_value;
-    logic [TRIG_BITS-1:0]  cos_magnitude;
-    logic [TRIG_BITS-1:0]  sin_magnitude;
-    logic [TRIG_BITS-1:0]  cos_value;
-    logic [TRIG_BITS-1:0]  sin_value;
-    near_value = quarter_cosine({1'b0, index[5:0]});
-    far_value = quarter_cosine(7'd64 - {1'b0, index[5:0]});
-    cos_magnitude = {1'b0, index[6] ? far_value : near_value};
-    sin_magnitude = {1'b0, index[6] ? near_value : far_value};
-    cos_value = (index[7] ^ index[6]) ? -cos_magnitude : cos_magnitude;
-    sin_value = index[7] ? -sin_magnitude : sin_magnitude;
-    return {cos_value, sin_value};
+  // Octant magnitudes and signs {cos, sin, cos negative, sin negative}. The offset r in the
+  // quadrant is folded to min(r, 64 - r), and cos and sin swap when exactly one of the fold
+  // and the odd quadrant applies.
+  function automatic logic [2*TABLE_BITS+1:0] cos_sin(input logic [7:0] index);
+    logic                  fold;
+    logic [5:0]            offset;
+    logic [TABLE_BITS-1:0] cosine;
+    logic [TABLE_BITS-1:0] sine;
+    fold = index[5] && (index[4:0] != 5'd0);
+    offset = fold ? 6'd0 - index[5:0] : index[5:0];
+    cosine = octant_cosine(offset);
+    sine = octant_sine(offset);
+    if (fold ^ index[6]) begin
+      return {sine, cosine, index[7] ^ index[6], index[7]};
+    end
+    return {cosine, sine, index[7] ^ index[6], index[7]};
   endfunction
 
   // SYMBOL ACCEPT
@@ -281,9 +312,7 @@ module minerva_derotate
   // PHASE ERROR QUEUE
   // Symbol m takes the error of symbol m-4. The errors of symbols before a pass start
   // are still in flight when it arrives, so they are counted and dropped on arrival.
-  // Entries hold the error already shifted by kp and ki.
-  logic [PHASE_BITS-1:0]       pending_kp [QUEUE_DEPTH];
-  logic [PHASE_BITS-1:0]       pending_ki [QUEUE_DEPTH];
+  logic [PHASE_ERROR_BITS-1:0] pending [QUEUE_DEPTH];
   logic [2:0]                  pending_count;
   logic [2:0]                  in_flight;
   logic [2:0]                  discard_count;
@@ -298,17 +327,15 @@ module minerva_derotate
   assign apply_ready = (since_pass == 3'd4) && (pending_count != 3'd0);
   assign push = phase_error_valid && (discard_count == 3'd0) && !(accept && pass_start);
   assign push_slot = pending_count - {2'b00, pop};
-  assign error_kp = $signed(phase_error) >>> phase_kp;
-  assign error_ki = $signed(phase_error) >>> phase_ki;
+  assign error_kp = $signed(pending[0]) >>> phase_kp;
+  assign error_ki = $signed(pending[0]) >>> phase_ki;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
       if (push && push_slot == 3'(slot)) begin
-        pending_kp[slot] <= error_kp[PHASE_BITS-1:0];
-        pending_ki[slot] <= error_ki[PHASE_BITS-1:0];
+        pending[slot] <= phase_error;
       end else if (pop && slot < QUEUE_DEPTH - 1) begin
-        pending_kp[slot] <= pending_kp[slot+1];
-        pending_ki[slot] <= pending_ki[slot+1];
+        pending[slot] <= pending[slot+1];
       end
     end
   end
@@ -343,129 +370,138 @@ module minerva_derotate
   end
 
   // PHASE PRECOMPUTE
-  // The sine and cosine of the next symbol are prepared in three stages from the loop state,
-  // for a pass start and for an ordinary symbol. This holds because symbols are at least four
-  // cycles apart and the error of symbol m-4 is queued at least four edges before symbol m.
+  // The phases of the next symbol are prepared in two stages from the loop state, for an
+  // ordinary symbol and for a pass start. This holds because symbols are at least four cycles
+  // apart and the error of symbol m-4 is queued at least four edges before symbol m.
   // The accumulator is kept with the table rounding (2^11) added, so no stage adds a constant.
   localparam logic [PHASE_BITS-1:0] ROUND_HALF = PHASE_BITS'(1) << 11;
 
   logic [PHASE_BITS-1:0] acc_rounded;             // acc + 2^11
-  logic [PHASE_BITS-1:0] freq;
   logic [PHASE_BITS-1:0] carrier;                 // cfo + f
+  logic                  carrier_set;
   logic [PHASE_BITS-1:0] theta_a_step;            // theta_a + 2^11 after the correction
   logic [PHASE_BITS-1:0] carrier_step;
-  logic [PHASE_BITS-1:0] freq_step;
-  logic [PHASE_BITS-1:0] theta_b_pass;
-  logic [PHASE_BITS-1:0] acc_next_pass;
   logic                  apply_step;
-  logic [PHASE_BITS-1:0] theta_b_step;
-  logic [PHASE_BITS-1:0] acc_next_step;
-  logic                  apply_sum;
-  logic [2*TRIG_BITS-1:0] trig_a_step;
-  logic [2*TRIG_BITS-1:0] trig_b_step;
-  logic [2*TRIG_BITS-1:0] trig_b_pass;
-  logic                   apply_next;
+  logic [PHASE_BITS-1:0] theta_b_sum;
+  logic [7:0]            index_b_step;
+  logic [7:0]            index_b_pass;
+  logic                  apply_next;
+
+  assign theta_b_sum = theta_a_step + carrier_step;
 
   always_ff @(posedge clk) begin
-    theta_a_step <= acc_rounded + (apply_ready ? pending_kp[0] : '0);
-    carrier_step <= carrier + (apply_ready ? pending_ki[0] : '0);
-    freq_step <= freq + (apply_ready ? pending_ki[0] : '0);
-    theta_b_pass <= carrier + ROUND_HALF;
-    acc_next_pass <= (carrier << 1) + ROUND_HALF;
+    theta_a_step <= acc_rounded + (apply_ready ? error_kp[PHASE_BITS-1:0] : '0);
+    carrier_step <= carrier + (apply_ready ? error_ki[PHASE_BITS-1:0] : '0);
+    index_b_pass <= carrier[PHASE_BITS-1:12] + 8'(carrier[11]);
     apply_step <= apply_ready;
 
-    theta_b_step <= theta_a_step + carrier_step;
-    acc_next_step <= theta_a_step + (carrier_step << 1);
-    apply_sum <= apply_step;
-
-    trig_a_step <= cos_sin(theta_a_step[PHASE_BITS-1:12]);
-    trig_b_step <= cos_sin(theta_b_step[PHASE_BITS-1:12]);
-    trig_b_pass <= cos_sin(theta_b_pass[PHASE_BITS-1:12]);
-    apply_next <= apply_sum;
+    index_b_step <= theta_b_sum[PHASE_BITS-1:12];
+    apply_next <= apply_step;
   end
 
   assign pop = accept && !pass_start && apply_next;
 
   // PHASE STATE
-  // carrier follows cfo + f in every cycle without a symbol, which also picks up the offset
-  // once acquisition has estimated it. The offset is registered first because it comes from
-  // the acquisition region and changes only during Acquire.
-  logic [PHASE_BITS-1:0] cfo_local;
-
-  always_ff @(posedge clk) begin
-    cfo_local <= cfo;
-  end
-
+  // f is zero until the first symbol of a burst, so carrier takes the offset directly until
+  // then. Acquisition holds its estimate for the rest of the burst, and f is not kept apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_rounded <= ROUND_HALF;
-      freq <= '0;
       carrier <= '0;
+      carrier_set <= 1'b0;
     end else if (load) begin
       acc_rounded <= ROUND_HALF;
-      freq <= '0;
-      carrier <= cfo_local;
-    end else if (accept && !pass_start) begin
-      acc_rounded <= acc_next_step;
-      freq <= freq_step;
-      carrier <= carrier_step;
-    end else begin
-      if (accept) begin
-        acc_rounded <= acc_next_pass;
+      carrier <= cfo;
+      carrier_set <= 1'b0;
+    end else if (accept) begin
+      carrier_set <= 1'b1;
+      if (pass_start) begin
+        acc_rounded <= {carrier[PHASE_BITS-2:0], 1'b0} + ROUND_HALF;
+      end else begin
+        acc_rounded <= theta_a_step + {carrier_step[PHASE_BITS-2:0], 1'b0};
+        carrier <= carrier_step;
       end
-      carrier <= cfo_local + freq;
+    end else if (!carrier_set) begin
+      carrier <= cfo;
     end
   end
 
   // EDGE 4: GAIN NORMALIZATION AND SINE/COSINE
-  // Edges 4 and 5 run every cycle and only the outputs hold, which keeps enables off the
-  // two multiplier stages.
-  logic [X_BITS-1:0]    norm_a_i;
-  logic [X_BITS-1:0]    norm_a_q;
-  logic [X_BITS-1:0]    norm_b_i;
-  logic [X_BITS-1:0]    norm_b_q;
-  logic [TRIG_BITS-1:0] cos_a;
-  logic [TRIG_BITS-1:0] sin_a;
-  logic [TRIG_BITS-1:0] cos_b;
-  logic [TRIG_BITS-1:0] sin_b;
-  symbol_tag_t          tag_norm;
+  // The table index is chosen by the tag. At a pass start theta_a is 0, whose entry gives
+  // cos 1023 and sin 0. Edges 4 and 5 run every cycle and only the outputs hold.
+  logic [X_BITS-1:0]     norm_a_i;
+  logic [X_BITS-1:0]     norm_a_q;
+  logic [X_BITS-1:0]     norm_b_i;
+  logic [X_BITS-1:0]     norm_b_q;
+  logic [7:0]            index_a;
+  logic [7:0]            index_b;
+  logic [TABLE_BITS-1:0] cos_a;
+  logic [TABLE_BITS-1:0] sin_a;
+  logic [TABLE_BITS-1:0] cos_b;
+  logic [TABLE_BITS-1:0] sin_b;
+  logic                  cos_a_negative;
+  logic                  sin_a_negative;
+  logic                  cos_b_negative;
+  logic                  sin_b_negative;
+  logic [TRIPLE_BITS-1:0] cos_a_triple;
+  logic [TRIPLE_BITS-1:0] sin_a_triple;
+  logic [TRIPLE_BITS-1:0] cos_b_triple;
+  logic [TRIPLE_BITS-1:0] sin_b_triple;
+  logic [2*TABLE_BITS+1:0] trig_a;
+  logic [2*TABLE_BITS+1:0] trig_b;
+  symbol_tag_t           tag_norm;
+
+  assign index_a = pass_start ? 8'd0 : theta_a_step[PHASE_BITS-1:12];
+  assign index_b = pass_start ? index_b_pass : index_b_step;
+  assign trig_a = cos_sin(index_a);
+  assign trig_b = cos_sin(index_b);
 
   always_ff @(posedge clk) begin
     norm_a_i <= normalize(symbol_data[9:0], symbol_data[23:20]);
     norm_a_q <= normalize(symbol_data[19:10], symbol_data[23:20]);
     norm_b_i <= normalize(symbol_data[33:24], symbol_data[47:44]);
     norm_b_q <= normalize(symbol_data[43:34], symbol_data[47:44]);
-    {cos_a, sin_a} <= pass_start ? {TRIG_BITS'(1023), TRIG_BITS'(0)} : trig_a_step;
-    {cos_b, sin_b} <= pass_start ? trig_b_pass : trig_b_step;
+    {cos_a, sin_a, cos_a_negative, sin_a_negative} <= trig_a;
+    {cos_b, sin_b, cos_b_negative, sin_b_negative} <= trig_b;
+    cos_a_triple <= triple(trig_a[2*TABLE_BITS+1:TABLE_BITS+2]);
+    sin_a_triple <= triple(trig_a[TABLE_BITS+1:2]);
+    cos_b_triple <= triple(trig_b[2*TABLE_BITS+1:TABLE_BITS+2]);
+    sin_b_triple <= triple(trig_b[TABLE_BITS+1:2]);
   end
 
-  // EDGE 5: PARTIAL PRODUCTS
-  // Sine and cosine are split into a signed high part (bits 10:5) and an unsigned low part
-  // (bits 4:0). A whole 12 x 11 product takes most of a cycle, so the two parts are added in edge 6.
-  logic [PART_BITS-1:0] low [8];
-  logic [PART_BITS-1:0] high [8];
-  logic [X_BITS-1:0]    multiplicand [8];
-  logic [TRIG_BITS-1:0] multiplier [8];
-  symbol_tag_t          tag_product;
-
-  // i cos, q sin, q cos, i sin of each sample
-  assign multiplicand = '{norm_a_i, norm_a_q, norm_a_q, norm_a_i, norm_b_i, norm_b_q, norm_b_q, norm_b_i};
-  assign multiplier = '{cos_a, sin_a, cos_a, sin_a, cos_b, sin_b, cos_b, sin_b};
+  // EDGE 5: PRODUCTS IN CARRY-SAVE FORM
+  // out_i = x_i cos + x_q sin and out_q = x_q cos - x_i sin. The low ten bits are resolved
+  // here into a carry, so only bits 22:10 of both vectors are registered.
+  logic [2*HIGH_BITS:0] pair [4];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      low[k] <= part_product(multiplicand[k], {1'b0, multiplier[k][LOW_BITS-1:0]});
-      high[k] <= part_product(multiplicand[k], multiplier[k][TRIG_BITS-1:LOW_BITS]);
-    end
+    pair[0] <= product_pair(norm_a_i, cos_a, cos_a_triple, cos_a_negative, norm_a_q, sin_a, sin_a_triple, sin_a_negative);
+    pair[1] <= product_pair(norm_a_q, cos_a, cos_a_triple, cos_a_negative, norm_a_i, sin_a, sin_a_triple, !sin_a_negative);
+    pair[2] <= product_pair(norm_b_i, cos_b, cos_b_triple, cos_b_negative, norm_b_q, sin_b, sin_b_triple, sin_b_negative);
+    pair[3] <= product_pair(norm_b_q, cos_b, cos_b_triple, cos_b_negative, norm_b_i, sin_b, sin_b_triple, !sin_b_negative);
   end
 
   // EDGE 6: SUMS, ROUNDING AND SATURATION
+  logic [HIGH_BITS-1:0] total [4];
+  logic [X_BITS-1:0]    limited [4];
+  symbol_tag_t          tag_product;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      total[k] = pair[k][2*HIGH_BITS:HIGH_BITS+1] + pair[k][HIGH_BITS:1] + HIGH_BITS'(pair[k][0]);
+      limited[k] = total[k][X_BITS-1:0];
+      if (total[k][HIGH_BITS-1] != total[k][X_BITS-1]) begin
+        limited[k] = total[k][HIGH_BITS-1] ? {1'b1, {(X_BITS-1){1'b0}}} : {1'b0, {(X_BITS-1){1'b1}}};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (tag_product.valid) begin
-      x_first_i <= combine(high[0], low[0], high[1], low[1], 1'b0);
-      x_first_q <= combine(high[2], low[2], high[3], low[3], 1'b1);
-      x_second_i <= combine(high[4], low[4], high[5], low[5], 1'b0);
-      x_second_q <= combine(high[6], low[6], high[7], low[7], 1'b1);
+      x_first_i <= limited[0];
+      x_first_q <= limited[1];
+      x_second_i <= limited[2];
+      x_second_q <= limited[3];
     end
   end
 

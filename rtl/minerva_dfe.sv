@@ -17,6 +17,8 @@ module minerva_dfe
   input  logic                                 symbol_pass_start, // symbol in the MAC lanes
   input  logic                                 deciding,
   input  logic                                 deciding_pass_start,
+  input  logic                                 next_deciding,       // the slicer decides in the next cycle
+  input  logic                                 next_deciding_pass_start,
   input  logic signed [3:0]                    decision_next_i,   // level in units of 128
   input  logic signed [3:0]                    decision_next_q,
   input  logic signed [X_BITS-1:0]             error_i,
@@ -41,24 +43,38 @@ module minerva_dfe
   logic signed [3:0] history_i [HISTORY];
   logic signed [3:0] history_q [HISTORY];
 
+  logic signed [3:0] next_history_i [HISTORY];
+  logic signed [3:0] next_history_q [HISTORY];
+
+  always_comb begin
+    for (int index = 0; index < HISTORY; index++) begin
+      next_history_i[index] = history_i[index];
+      next_history_q[index] = history_q[index];
+    end
+    if (load_presets) begin
+      for (int index = 0; index < HISTORY; index++) begin
+        next_history_i[index] = '0;
+        next_history_q[index] = '0;
+      end
+    end else if (deciding) begin
+      next_history_i[0] = -decision_next_i;
+      next_history_q[0] = -decision_next_q;
+      for (int index = 1; index < HISTORY; index++) begin
+        next_history_i[index] = deciding_pass_start ? '0 : history_i[index-1];
+        next_history_q[index] = deciding_pass_start ? '0 : history_q[index-1];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < HISTORY; index++) begin
         history_i[index] <= '0;
         history_q[index] <= '0;
       end
-    end else if (load_presets) begin
-      for (int index = 0; index < HISTORY; index++) begin
-        history_i[index] <= '0;
-        history_q[index] <= '0;
-      end
-    end else if (deciding) begin
-      history_i[0] <= -decision_next_i;
-      history_q[0] <= -decision_next_q;
-      for (int index = 1; index < HISTORY; index++) begin
-        history_i[index] <= deciding_pass_start ? '0 : history_i[index-1];
-        history_q[index] <= deciding_pass_start ? '0 : history_q[index-1];
-      end
+    end else begin
+      history_i <= next_history_i;
+      history_q <= next_history_q;
     end
   end
 
@@ -185,13 +201,25 @@ module minerva_dfe
       weight_i[index] = tap_i[index][TAP_BITS-1:WEIGHT_SHIFT];
       weight_q[index] = tap_q[index][TAP_BITS-1:WEIGHT_SHIFT];
     end
-    for (int index = 1; index < DFE_TAPS; index++) begin
-      if (deciding) begin
-        older_i[index] = deciding_pass_start ? '0 : history_i[index-1];
-        older_q[index] = deciding_pass_start ? '0 : history_q[index-1];
-      end else begin
-        older_i[index] = history_i[index];
-        older_q[index] = history_q[index];
+  end
+
+  // The history as it will be after a decision in the next cycle is registered one cycle
+  // ahead, so the multipliers read flip-flops only.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 1; index < DFE_TAPS; index++) begin
+        older_i[index] <= '0;
+        older_q[index] <= '0;
+      end
+    end else begin
+      for (int index = 1; index < DFE_TAPS; index++) begin
+        if (next_deciding) begin
+          older_i[index] <= next_deciding_pass_start ? '0 : next_history_i[index-1];
+          older_q[index] <= next_deciding_pass_start ? '0 : next_history_q[index-1];
+        end else begin
+          older_i[index] <= next_history_i[index];
+          older_q[index] <= next_history_q[index];
+        end
       end
     end
   end

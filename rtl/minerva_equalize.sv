@@ -138,6 +138,9 @@ module minerva_equalize
   // DFE
   logic signed [FEEDBACK_BITS-1:0] feedback_i;
   logic signed [FEEDBACK_BITS-1:0] feedback_q;
+  logic                            next_deciding;
+
+  assign next_deciding = phase[STEPS] && symbol_tag.valid && !pipeline_clear;
 
   minerva_dfe #(
     .STEPS         (STEPS),
@@ -155,6 +158,8 @@ module minerva_equalize
     .symbol_pass_start   (symbol_tag.pass_start),
     .deciding            (slicer_tag.valid),
     .deciding_pass_start (slicer_tag.pass_start),
+    .next_deciding       (next_deciding),
+    .next_deciding_pass_start (symbol_tag.pass_start),
     .decision_next_i     (decision_next_i),
     .decision_next_q     (decision_next_q),
     .error_i             (lms_error_i),

@@ -148,9 +148,12 @@ module minerva_ffe_lane
   // LMS UPDATE
   // Phase p updates the tap of step p+1 from the older error; the last phase forms the
   // step 0 tap with the newer error ahead of time, committed only when the next symbol is
-  // known not to start a pass.
-  logic signed [TAP_BITS-1:0]     update_tap_i;
-  logic signed [TAP_BITS-1:0]     update_tap_q;
+  // known not to start a pass. The tap to update is read one cycle ahead, so the adder sees
+  // registers only. No tap is written between its read and its update.
+  logic signed [TAP_BITS+14:0]    update_tap_i;    // scaled by the step size
+  logic signed [TAP_BITS+14:0]    update_tap_q;
+  logic signed [TAP_BITS-1:0]     next_update_tap_i;
+  logic signed [TAP_BITS-1:0]     next_update_tap_q;
   logic signed [PRODUCT_BITS-1:0] lms_rr;          // e_i x_i
   logic signed [PRODUCT_BITS-1:0] lms_qq;          // e_q x_q
   logic signed [PRODUCT_BITS-1:0] lms_qr;          // e_q x_i
@@ -160,32 +163,54 @@ module minerva_ffe_lane
   assign sequence_active = start || (|phase);
 
   always_comb begin
-    update_tap_i = start ? tap_i[1] : '0;
-    update_tap_q = start ? tap_q[1] : '0;
-    for (int index = 1; index < STEPS; index++) begin
-      update_tap_i |= phase[index] ? tap_i[(index+1)%STEPS] : '0;
-      update_tap_q |= phase[index] ? tap_q[(index+1)%STEPS] : '0;
+    next_update_tap_i = '0;
+    next_update_tap_q = '0;
+    if (start) begin
+      next_update_tap_i = tap_i[2];
+      next_update_tap_q = tap_q[2];
+    end else if (!(|phase[STEPS-2:1]) || pipeline_clear) begin
+      next_update_tap_i = tap_i[1];
+      next_update_tap_q = tap_q[1];
+    end
+    for (int index = 1; index < STEPS - 1; index++) begin
+      if (phase[index] && !pipeline_clear) begin
+        next_update_tap_i |= tap_i[(index+2)%STEPS];
+        next_update_tap_q |= tap_q[(index+2)%STEPS];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_tap_i <= '0;
+      update_tap_q <= '0;
+    end else if (load_presets) begin
+      update_tap_i <= (TAP_BITS+15)'(preset_i[1]) <<< mu_ffe;
+      update_tap_q <= (TAP_BITS+15)'(preset_q[1]) <<< mu_ffe;
+    end else begin
+      update_tap_i <= (TAP_BITS+15)'(next_update_tap_i) <<< mu_ffe;
+      update_tap_q <= (TAP_BITS+15)'(next_update_tap_q) <<< mu_ffe;
     end
   end
 
   minerva_lms_update #(
     .SUBTRACT (1'b0)
   ) u_update_i (
-    .tap    (update_tap_i),
-    .first  (lms_rr),
-    .second (lms_qq),
-    .shift  (mu_ffe),
-    .result (updated_i)
+    .tap_scaled (update_tap_i),
+    .first      (lms_rr),
+    .second     (lms_qq),
+    .shift      (mu_ffe),
+    .result     (updated_i)
   );
 
   minerva_lms_update #(
     .SUBTRACT (1'b1)
   ) u_update_q (
-    .tap    (update_tap_q),
-    .first  (lms_qr),
-    .second (lms_rq),
-    .shift  (mu_ffe),
-    .result (updated_q)
+    .tap_scaled (update_tap_q),
+    .first      (lms_qr),
+    .second     (lms_rq),
+    .shift      (mu_ffe),
+    .result     (updated_q)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -300,12 +325,10 @@ module minerva_ffe_lane
   end
 
   // LMS PRODUCTS
-  // The older error is masked in the cycle a pass start arrives, because its step 2 product
-  // for tap 0 is formed before the control can clear the error.
+  // The older error's product formed in the cycle a pass start arrives would reach the step 2
+  // tap ahead of the control, so that product register is cleared instead.
   logic signed [X_BITS-1:0] error_i;
   logic signed [X_BITS-1:0] error_q;
-  logic signed [X_BITS-1:0] lms_error_i;
-  logic signed [X_BITS-1:0] lms_error_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -317,20 +340,22 @@ module minerva_ffe_lane
     end
   end
 
-  assign lms_error_i = clear_products ? '0 : error_i;
-  assign lms_error_q = clear_products ? '0 : error_q;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lms_rr <= '0;
       lms_qq <= '0;
       lms_qr <= '0;
       lms_rq <= '0;
+    end else if (clear_products) begin
+      lms_rr <= '0;
+      lms_qq <= '0;
+      lms_qr <= '0;
+      lms_rq <= '0;
     end else if (sequence_active) begin
-      lms_rr <= lms_error_i * regressor_i;
-      lms_qq <= lms_error_q * regressor_q;
-      lms_qr <= lms_error_q * regressor_i;
-      lms_rq <= lms_error_i * regressor_q;
+      lms_rr <= error_i * regressor_i;
+      lms_qq <= error_q * regressor_q;
+      lms_qr <= error_q * regressor_i;
+      lms_rq <= error_i * regressor_q;
     end
   end
 

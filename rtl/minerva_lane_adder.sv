@@ -45,14 +45,17 @@ module minerva_lane_adder
   end
 
   // ACCUMULATION
+  // The products of a step and the accumulator are reduced to a sum and a carry vector. The
+  // DFE feedback joins in the carry-propagate adder of the accumulator, so the last step,
+  // where the feedback is zero, has one operand less in front of the rounding.
+  localparam int OPERANDS = TERMS + 1;
+
   logic [ACC_BITS-1:0] acc_i;
   logic [ACC_BITS-1:0] acc_q;
-  logic [ACC_BITS-1:0] next_acc_i;
-  logic [ACC_BITS-1:0] next_acc_q;
-  logic [ACC_BITS-1:0] carry_acc_i;
-  logic [ACC_BITS-1:0] carry_acc_q;
-  logic [ACC_BITS-1:0] save_acc_i;
-  logic [ACC_BITS-1:0] save_acc_q;
+  logic [ACC_BITS-1:0] save_i;
+  logic [ACC_BITS-1:0] save_q;
+  logic [ACC_BITS-1:0] carry_i;
+  logic [ACC_BITS-1:0] carry_q;
   logic [ACC_BITS-1:0] feedback_term_i;
   logic [ACC_BITS-1:0] feedback_term_q;
 
@@ -60,80 +63,64 @@ module minerva_lane_adder
   assign feedback_term_q = ACC_BITS'(feedback_q) << FEEDBACK_SHIFT;
 
   minerva_compressor_tree #(
-    .OPERANDS (TERMS + 2),
+    .OPERANDS (OPERANDS),
     .WIDTH    (ACC_BITS)
   ) u_accumulate_i (
-    .operand ({feedback_term_i, acc_i, term_i}),
-    .sum     (save_acc_i),
-    .carry   (carry_acc_i)
+    .operand ({acc_i, term_i}),
+    .sum     (save_i),
+    .carry   (carry_i)
   );
 
   minerva_compressor_tree #(
-    .OPERANDS (TERMS + 2),
+    .OPERANDS (OPERANDS),
     .WIDTH    (ACC_BITS)
   ) u_accumulate_q (
-    .operand ({feedback_term_q, acc_q, term_q}),
-    .sum     (save_acc_q),
-    .carry   (carry_acc_q)
+    .operand ({acc_q, term_q}),
+    .sum     (save_q),
+    .carry   (carry_q)
   );
-
-  assign next_acc_i = save_acc_i + carry_acc_i;
-  assign next_acc_q = save_acc_q + carry_acc_q;
 
   always_ff @(posedge clk) begin
     if (start) begin
       acc_i <= START_I;
       acc_q <= START_Q;
     end else if (|phase[STEPS-1:1]) begin
-      acc_i <= next_acc_i;
-      acc_q <= next_acc_q;
+      acc_i <= save_i + carry_i + feedback_term_i;
+      acc_q <= save_q + carry_q + feedback_term_q;
     end
   end
 
   // SLICER INPUT
-  // The last products join the finished accumulator in a tree of their own, which keeps the
-  // feedback out of the saturating path.
-  logic [ACC_BITS-1:0] save_total_i;
-  logic [ACC_BITS-1:0] save_total_q;
-  logic [ACC_BITS-1:0] carry_total_i;
-  logic [ACC_BITS-1:0] carry_total_q;
-  logic [ACC_BITS-1:0] total_i;
-  logic [ACC_BITS-1:0] total_q;
+  // The rounded sum is bits 9 to 20. The bits above are added for both carries from below,
+  // so the range check runs alongside the lower carry chain.
+  localparam int HIGH_BITS = ACC_BITS - ROUND_SHIFT - Z_BITS + 1;
+  localparam int LOW_BITS = ACC_BITS - HIGH_BITS;
 
-  minerva_compressor_tree #(
-    .OPERANDS (TERMS + 1),
-    .WIDTH    (ACC_BITS)
-  ) u_total_i (
-    .operand ({acc_i, term_i}),
-    .sum     (save_total_i),
-    .carry   (carry_total_i)
-  );
-
-  minerva_compressor_tree #(
-    .OPERANDS (TERMS + 1),
-    .WIDTH    (ACC_BITS)
-  ) u_total_q (
-    .operand ({acc_q, term_q}),
-    .sum     (save_total_q),
-    .carry   (carry_total_q)
-  );
-
-  assign total_i = save_total_i + carry_total_i;
-  assign total_q = save_total_q + carry_total_q;
-
-  function automatic logic [Z_BITS-1:0] round_saturate(logic [ACC_BITS-1:0] total);
-    logic [ACC_BITS-ROUND_SHIFT-1:0] scaled;
-    scaled = total[ACC_BITS-1:ROUND_SHIFT];
-    if (scaled[ACC_BITS-ROUND_SHIFT-1:Z_BITS-1] == '0 || scaled[ACC_BITS-ROUND_SHIFT-1:Z_BITS-1] == '1) begin
-      return scaled[Z_BITS-1:0];
+  function automatic logic [Z_BITS-1:0] round_saturate(logic [ACC_BITS-1:0] save, logic [ACC_BITS-1:0] carry);
+    logic [LOW_BITS:0]    low;
+    logic [HIGH_BITS-1:0] high_base;
+    logic [HIGH_BITS-1:0] high_next;
+    logic [HIGH_BITS-1:0] high;
+    logic                 fits_base;
+    logic                 fits_next;
+    logic                 fits;
+    low = {1'b0, save[LOW_BITS-1:0]} + {1'b0, carry[LOW_BITS-1:0]};
+    high_base = save[ACC_BITS-1:LOW_BITS] + carry[ACC_BITS-1:LOW_BITS];
+    high_next = save[ACC_BITS-1:LOW_BITS] + carry[ACC_BITS-1:LOW_BITS] + 1'b1;
+    fits_base = high_base == '0 || high_base == '1;
+    fits_next = high_next == '0 || high_next == '1;
+    high = low[LOW_BITS] ? high_next : high_base;
+    fits = low[LOW_BITS] ? fits_next : fits_base;
+    if (fits) begin
+      return {high[0], low[LOW_BITS-1:ROUND_SHIFT]};
     end
-    return scaled[ACC_BITS-ROUND_SHIFT-1] ? {1'b1, {(Z_BITS-1){1'b0}}} : {1'b0, {(Z_BITS-1){1'b1}}};
+    return high[HIGH_BITS-1] ? {1'b1, {(Z_BITS-1){1'b0}}} : {1'b0, {(Z_BITS-1){1'b1}}};
   endfunction
 
   always_ff @(posedge clk) begin
     if (phase[STEPS]) begin
-      slicer_i <= round_saturate(total_i);
-      slicer_q <= round_saturate(total_q);
+      slicer_i <= round_saturate(save_i, carry_i);
+      slicer_q <= round_saturate(save_q, carry_q);
     end
   end
 

@@ -4,49 +4,50 @@ module minerva_lms_update
 #(
   parameter bit SUBTRACT = 1'b0
 ) (
-  input  logic signed [TAP_BITS-1:0]   tap,
+  input  logic signed [TAP_BITS+14:0]  tap_scaled,   // tap * 2**shift
   input  logic signed [2*X_BITS-1:0]   first,
   input  logic signed [2*X_BITS-1:0]   second,
   input  logic [3:0]                   shift,
   output logic signed [TAP_BITS-1:0]   result
 );
 
-  localparam int PRODUCT_BITS = 2 * X_BITS;
-  localparam int LOW_BITS = 15;
-  localparam int TOTAL_BITS = PRODUCT_BITS + 2;
-  localparam logic signed [TOTAL_BITS-1:0] TAP_MAX = TOTAL_BITS'((1 <<< (TAP_BITS - 1)) - 1);
-  localparam logic signed [TOTAL_BITS-1:0] TAP_MIN = -TOTAL_BITS'(1 <<< (TAP_BITS - 1));
+  localparam int SCALED_BITS = TAP_BITS + 15;
+  localparam int TOTAL_BITS = SCALED_BITS + 1;
+  localparam logic signed [TAP_BITS-1:0] TAP_MAX = {1'b0, {(TAP_BITS-1){1'b1}}};
+  localparam logic signed [TAP_BITS-1:0] TAP_MIN = {1'b1, {(TAP_BITS-1){1'b0}}};
 
-  // The sum is never formed before the shift: both products are shifted alone and the carry
-  // out of their low bits is added back, which keeps the floor exact and the path short.
-  logic signed [PRODUCT_BITS-1:0] second_term;
-  logic [LOW_BITS:0]              low_sum;
-  logic [LOW_BITS:0]              low_carry;
-  logic                           carry;
-  logic signed [PRODUCT_BITS-1:0] first_high;
-  logic signed [PRODUCT_BITS-1:0] second_high;
-  logic signed [TOTAL_BITS-1:0]   total;
+  // The tap arrives scaled up by the step size, so one sum and one shift give the floor
+  // exactly. Overflow is found on the sum before the shift, in parallel with it.
+  logic signed [TOTAL_BITS-1:0] total;
+  logic signed [TOTAL_BITS-1:0] shifted;
+  logic [TOTAL_BITS-1:0]        limit_mask;
+  logic                         overflow;
 
-  assign second_term = SUBTRACT ? ~second : second;
+  if (SUBTRACT) begin : g_subtract
+    assign total = TOTAL_BITS'(tap_scaled) + TOTAL_BITS'(first) - TOTAL_BITS'(second);
+  end else begin : g_add
+    assign total = TOTAL_BITS'(tap_scaled) + TOTAL_BITS'(first) + TOTAL_BITS'(second);
+  end
 
-  // CARRY OUT OF THE SHIFTED-OUT BITS
-  assign low_sum = {1'b0, first[LOW_BITS-1:0]} + {1'b0, second_term[LOW_BITS-1:0]} + (LOW_BITS+1)'(SUBTRACT);
-  assign low_carry = low_sum ^ {1'b0, first[LOW_BITS-1:0] ^ second_term[LOW_BITS-1:0]};
-  assign carry = low_carry[shift];
-
-  // SHIFTED TERMS AND SUM
-  assign first_high = first >>> shift;
-  assign second_high = second_term >>> shift;
-  assign total = TOTAL_BITS'(tap) + TOTAL_BITS'(first_high) + TOTAL_BITS'(second_high) + TOTAL_BITS'($signed({1'b0, carry}));
+  assign shifted = total >>> shift;
 
   // SATURATION
+  // The shifted sum fits when bits TAP_BITS-1+shift and up of the sum equal its sign.
   always_comb begin
-    if (total > TAP_MAX) begin
-      result = TAP_MAX[TAP_BITS-1:0];
-    end else if (total < TAP_MIN) begin
-      result = TAP_MIN[TAP_BITS-1:0];
+    for (int index = 0; index < TOTAL_BITS; index++) begin
+      limit_mask[index] = index >= TAP_BITS - 1 + int'(shift);
+    end
+  end
+
+  assign overflow = |((total ^ {TOTAL_BITS{total[TOTAL_BITS-1]}}) & limit_mask);
+
+  always_comb begin
+    if (!overflow) begin
+      result = shifted[TAP_BITS-1:0];
+    end else if (total[TOTAL_BITS-1]) begin
+      result = TAP_MIN;
     end else begin
-      result = total[TAP_BITS-1:0];
+      result = TAP_MAX;
     end
   end
 
