@@ -30,3 +30,55 @@ reason = "scan chains are stitched by place after global placement"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
+# Scan ports in the functional mode and every port in shift get half a period
+# of the clock that times them, since only the tester drives them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.472]
+output_ns = [0.0, 3.472]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_registers.acknowledge"]
+reason = "four-phase request and acknowledge between clk_ring and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.address", "u_ring_node.write", "u_ring_node.write_data", "u_registers.read_data"]
+reason = "held while the request or acknowledge that qualifies them is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in shift the resets are held released and scan_mode bypasses the synchronizers"

@@ -1,0 +1,79 @@
+# CLOCKS
+create_clock -name clk_core -period 6.944 [get_ports clk_core]
+create_clock -name clk_ring -period 41.666 [get_ports clk_ring]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# MODE
+# Functional mode: both root muxes pass the functional clocks and every regional gate follows its enable.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_enable]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set ring_outside [at_mean_arrival clk_ring]
+
+# west sample port
+set sample_ports [get_ports {sample_i[*] sample_q[*] sample_gain[*] sample_valid sample_burst_start}]
+set_input_delay {*}$core_outside -max 3.1 $sample_ports
+set_input_delay {*}$core_outside -min 0.0 $sample_ports
+
+# east LLR port
+set llr_outputs [get_ports {llr_data[*] llr_mod[*] llr_valid}]
+set_output_delay {*}$core_outside -max 3.5 $llr_outputs
+set_output_delay {*}$core_outside -min 0.0 $llr_outputs
+set_input_delay {*}$core_outside -max 3.5 [get_ports llr_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports llr_ready]
+
+# east link control
+set link_ports [get_ports {link_enable link_abort}]
+set_input_delay {*}$core_outside -max 3.8 $link_ports
+set_input_delay {*}$core_outside -min 0.0 $link_ports
+
+# north register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_outside -max 20.0 $ring_inputs
+set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
+set_output_delay {*}$ring_outside -max 20.0 $ring_outputs
+set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
+
+# south scan ports
+# The scan ports carry no traffic in this mode. They get half a clk_core period so that every endpoint stays timed.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max 3.472 $scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_output_delay {*}$core_outside -max 3.472 $scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+
+# RESETS
+# Both resets are asserted asynchronously and released through two-flop synchronizers in each receiving clock.
+# The bound keeps the raw reset within one clk_core period of every synchronizer, and its hold check is removed
+# because the synchronizers resolve the release.
+set reset_ports [get_ports {rst_core_n rst_ring_n}]
+set_max_delay 6.944 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# RING CROSSING
+# The ring node and the register bank exchange a four-phase request and acknowledge through two-flop
+# synchronizers, and the held address, write data and read data do not change while the handshake runs. A held
+# bit is sampled no earlier than two clk_core periods after the request that qualifies it was launched, so every
+# path between the clocks is bounded to two clk_core periods. Hold is not checked because the clocks are
+# asynchronous.
+set_max_delay 13.888 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 13.888 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -1,0 +1,5 @@
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100

@@ -1,0 +1,104 @@
+# FLOW LOCATIONS
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_WORK := $(abspath $(FLOW_BUILD))
+FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/minerva_dem/base
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+PLAN_DIR := $(FLOW_BUILD)/plan
+FLOW_THREADS ?= 8
+FLOW_PYTHON ?= python3
+
+# Each stage keeps its database (and SDC) under build/STAGE/ for the stages and tools after it.
+SYNTH_NETLIST := $(BUILD)/synth/minerva_dem.v
+SYNTH_ODB := $(BUILD)/synth/minerva_dem.odb
+FLOORPLAN_ODB := $(BUILD)/floorplan/minerva_dem.odb
+PLACED_ODB := $(BUILD)/place/minerva_dem.odb
+CTS_ODB := $(BUILD)/cts/minerva_dem.odb
+ROUTED_ODB := $(BUILD)/route/minerva_dem.odb
+FINAL_ODB := $(BUILD)/final/minerva_dem.odb
+FINAL_GDS := $(BUILD)/final/minerva_dem.gds
+
+define keep_stage
+	@mkdir -p $(dir $(2))
+	cp $(FLOW_RESULTS)/$(1).odb $(2)
+	cp $(FLOW_RESULTS)/$(1).sdc $(2:.odb=.sdc)
+endef
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  PLAN_DIR=$(abspath $(PLAN_DIR)) \
+  RTL_FILES="$(abspath $(RTL_FILES))" \
+  NUM_CORES=$(FLOW_THREADS)
+
+# STAGE INPUTS
+# A stage runs again when the hash of its inputs changes. Each hash also covers the hash of the stage before
+# it, so a change of content ripples down while a new date alone does nothing. The database of the stage before
+# is only an order-only prerequisite for the same reason.
+SYNTH_INPUTS = $(RTL_FILES) constraints/minerva_dem_func.sdc flow/config.mk flow/synth.mk
+FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash flow/floorplan.mk flow/floorplan.py flow/make_tracks.tcl \
+  flow/fastroute.tcl flow/pdn.tcl flow/post_floorplan.tcl
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash flow/place.mk flow/scan_stitch.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place.hash flow/cts.mk flow/post_cts.tcl
+ROUTE_INPUTS = $(FLOW_STAMPS)/cts.hash flow/route.mk flow/global_route.tcl
+FINAL_INPUTS = $(FLOW_STAMPS)/route.hash
+
+define stage_hash
+$(FLOW_STAMPS)/$(1).hash: $$($(2)) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$($(2)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_hash,synth,SYNTH_INPUTS))
+$(eval $(call stage_hash,floorplan,FLOORPLAN_INPUTS))
+$(eval $(call stage_hash,place,PLACE_INPUTS))
+$(eval $(call stage_hash,cts,CTS_INPUTS))
+$(eval $(call stage_hash,route,ROUTE_INPUTS))
+$(eval $(call stage_hash,final,FINAL_INPUTS))
+
+.PHONY: FORCE
+FORCE:
+
+# STAGES
+.PHONY: synth floorplan place cts route final flow-clean
+
+synth: $(SYNTH_ODB)
+$(SYNTH_ODB): $(FLOW_STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@mkdir -p $(dir $@)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST)
+	$(call keep_stage,1_synth,$@)
+
+floorplan: $(FLOORPLAN_ODB)
+$(FLOORPLAN_ODB): $(FLOW_STAMPS)/floorplan.hash | $(SYNTH_ODB)
+	$(FLOW_PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --out $(PLAN_DIR)
+	$(ORFS) do-floorplan
+	$(call keep_stage,2_floorplan,$@)
+
+place: $(PLACED_ODB)
+$(PLACED_ODB): $(FLOW_STAMPS)/place.hash | $(FLOORPLAN_ODB)
+	$(ORFS) do-place
+	$(call keep_stage,3_place,$@)
+
+cts: $(CTS_ODB)
+$(CTS_ODB): $(FLOW_STAMPS)/cts.hash | $(PLACED_ODB)
+	$(ORFS) do-cts
+	$(call keep_stage,4_cts,$@)
+
+route: $(ROUTED_ODB)
+$(ROUTED_ODB): $(FLOW_STAMPS)/route.hash | $(CTS_ODB)
+	$(ORFS) do-route
+	$(call keep_stage,5_route,$@)
+
+final: $(FINAL_ODB)
+$(FINAL_ODB): $(FLOW_STAMPS)/final.hash | $(ROUTED_ODB)
+	$(ORFS) do-finish
+	$(call keep_stage,6_final,$@)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+
+flow-clean:
+	rm -rf $(FLOW_BUILD) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final
