@@ -29,3 +29,15 @@ ci: model-test
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 	$(PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB)
+
+# LAYOUT PICTURE
+# The picture in runs/ is drawn from the placed database (routing hidden) or,
+# once it exists, from the final one.
+PICTURE_STAGE ?= place
+.PHONY: picture
+picture:
+	@mkdir -p build/picture
+	PICTURE_ODB=build/$(PICTURE_STAGE)/minerva_dem.odb PICTURE_PNG=$(abspath build/picture/full.png) \
+	  PICTURE_ROUTING=$(if $(filter final,$(PICTURE_STAGE)),1,0) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads 2 scripts/layout_picture.tcl
+	convert build/picture/full.png -resize 800x -colors 32 runs/minerva_dem_$(PICTURE_STAGE).png

@@ -66,6 +66,8 @@ module minerva_registers
   logic access;
   logic bank_write;
   logic load_active;
+  logic write_held;
+  logic load_held;
 
   minerva_sync u_request_sync (
     .clk      (clk_on),
@@ -79,17 +81,24 @@ module minerva_registers
   // The bank gate enable comes straight from this register, as the clock gate's timing requires.
   // It is set in reset so that the bank clock runs while the reset is held, and a simulator
   // that sees no falling reset edge on the bank still applies the reset values.
+  // The write and load strobes stay high for the gated edge and the edge after it, so
+  // the bank sees a stable strobe whichever of the two gated clocks a zero-delay
+  // simulation updates first.
   always_ff @(posedge clk_on or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
       bank_enable <= 1'b1;
       bank_write <= 1'b0;
       load_active <= 1'b0;
+      write_held <= 1'b0;
+      load_held <= 1'b0;
     end else begin
       acknowledge <= request_seen;
       bank_enable <= (access && write) || burst_start;
-      bank_write <= access && write;
-      load_active <= burst_start;
+      write_held <= access && write;
+      load_held <= burst_start;
+      bank_write <= (access && write) || write_held;
+      load_active <= burst_start || load_held;
     end
   end
 
@@ -154,11 +163,15 @@ module minerva_registers
         default: begin
         end
       endcase
-      if (ffe_select) begin
-        ffe_preset[8*ffe_index +: 8] <= write_data;
+      for (int index = 0; index < FFE_PRESET_BITS / 8; index++) begin
+        if (ffe_select && ffe_index == 6'(index)) begin
+          ffe_preset[8*index +: 8] <= write_data;
+        end
       end
-      if (dfe_select) begin
-        dfe_preset[8*dfe_index +: 8] <= write_data;
+      for (int index = 0; index < DFE_PRESET_BITS / 8; index++) begin
+        if (dfe_select && dfe_index == 4'(index)) begin
+          dfe_preset[8*index +: 8] <= write_data;
+        end
       end
     end
   end
@@ -207,11 +220,15 @@ module minerva_registers
       ADDRESS_CFO_HIGH: read_value = {4'd0, cfo[19:16]};
       default: read_value = 8'd0;
     endcase
-    if (ffe_select) begin
-      read_value = ffe_preset[8*ffe_index +: 8];
+    for (int index = 0; index < FFE_PRESET_BITS / 8; index++) begin
+      if (ffe_select && ffe_index == 6'(index)) begin
+        read_value = ffe_preset[8*index +: 8];
+      end
     end
-    if (dfe_select) begin
-      read_value = dfe_preset[8*dfe_index +: 8];
+    for (int index = 0; index < DFE_PRESET_BITS / 8; index++) begin
+      if (dfe_select && dfe_index == 4'(index)) begin
+        read_value = dfe_preset[8*index +: 8];
+      end
     end
   end
 
