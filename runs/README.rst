@@ -1,0 +1,58 @@
+Runs
+====
+
+Every run below was made from a committed state with ``make place`` (8
+threads), unless its record says otherwise. Timing is at slow_1p08V_125C
+with ideal clocks, placement parasitics, 0.2 ns setup uncertainty and 5%
+derates. Hold is at fast_1p32V_m40C after the repair of the place stage.
+Area is the placed standard-cell and macro area that the placer reports.
+No run has reached detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - A
+     - 7695213
+     - global and detailed placement, no repair
+     - -1.51
+     - -681.2
+     - not run
+     - not run
+     - not run
+     - 1,759,750
+   * - B
+     - 5b985cd
+     - placement, then timing repair by hand
+     - -2.20
+     - -352.6
+     - +0.007
+     - not run
+     - not run
+     - 1,623,096
+   * - C
+     - da0c2dc
+     - placement with timing repair (``make place``)
+     - -1.12
+     - -363.7
+     - +0.010
+     - 0
+     - not run
+     - 1,430,247
+
+Records:
+
+- ``sizing.rst``: cell counts at the first synthesis and the choice of
+  MAC_LANES.
+- ``place_b.rst``: unrepaired against repaired placed timing.
+- ``place_c.rst``: Booth multipliers and timing repair in the place stage.
+
+``minerva_dem_place.png`` is the placed layout of run C (``make picture``).
