@@ -79,7 +79,8 @@ First review
      - The always-on sample port holds each sample and the burst-start flag
        until the next valid sample; acquisition clears its state on its
        first cycle in Acquire.
-     - bench ``short`` (back-to-back bursts with different timing offsets)
+     - bench ``short`` (offset_a and offset_b back to back, with different
+       timing offsets and carrier offsets)
    * - R8
      - The west trunk tap at W/4 fell inside the symbol-buffer column.
      - high
@@ -101,7 +102,8 @@ First review
      - high
      - Ring node, register bank and burst control move above the LLR pair;
        the equalizer band widens to x 750 to 1,450.
-     - first placed run (density and congestion in ``runs/``)
+     - placed runs B and C in ``runs/`` (global route of run C: no
+       overflow, Metal3 at 66%)
    * - R11
      - Clocking the register bank in idle listen breaks the 15% power
        target.
@@ -142,7 +144,8 @@ Second review
      - medium
      - A burst ends when sample_valid has been absent for 72 cycles; the
        front end must stop sample_valid after each burst.
-     - bench ``qam64``, ``short`` (Drain and the next burst)
+     - bench ``short`` (a second burst start 74 edges after the first
+       burst's last sample), ``abort`` (Drain)
    * - S4
      - Repeated training passes start from the phase and delay line of the
        previous pass, so extra passes do not help.

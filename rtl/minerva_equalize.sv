@@ -95,10 +95,8 @@ module minerva_equalize
   );
 
   // FFE LANES
-  logic [MAC_LANES-1:0][2*X_BITS-1:0] product_rr;
-  logic [MAC_LANES-1:0][2*X_BITS-1:0] product_qq;
-  logic [MAC_LANES-1:0][2*X_BITS-1:0] product_rq;
-  logic [MAC_LANES-1:0][2*X_BITS-1:0] product_qr;
+  logic [MAC_LANES-1:0][2*X_BITS:0] product_i;
+  logic [MAC_LANES-1:0][2*X_BITS:0] product_q;
 
   for (genvar lane = 0; lane < MAC_LANES; lane++) begin : g_lane
     logic lane_clk;
@@ -128,10 +126,8 @@ module minerva_equalize
       .error_next_q   (error_next_lms_q),
       .line_i         (line_i),
       .line_q         (line_q),
-      .product_rr     (product_rr[lane]),
-      .product_qq     (product_qq[lane]),
-      .product_rq     (product_rq[lane]),
-      .product_qr     (product_qr[lane])
+      .product_i      (product_i[lane]),
+      .product_q      (product_q[lane])
     );
   end
 
@@ -181,10 +177,8 @@ module minerva_equalize
     .start          (start),
     .phase          (phase),
     .symbol_tag     (symbol_tag),
-    .product_rr     (product_rr),
-    .product_qq     (product_qq),
-    .product_rq     (product_rq),
-    .product_qr     (product_qr),
+    .product_i      (product_i),
+    .product_q      (product_q),
     .feedback_i     (feedback_i),
     .feedback_q     (feedback_q),
     .slicer_i       (slicer_i),

@@ -20,10 +20,8 @@ module minerva_ffe_lane
   input  logic signed [X_BITS-1:0]                 error_next_q,
   input  logic [LINE_LENGTH-1:0][X_BITS-1:0]       line_i,
   input  logic [LINE_LENGTH-1:0][X_BITS-1:0]       line_q,
-  output logic signed [2*X_BITS-1:0]               product_rr,     // w_i x_i
-  output logic signed [2*X_BITS-1:0]               product_qq,     // w_q x_q
-  output logic signed [2*X_BITS-1:0]               product_rq,     // w_i x_q
-  output logic signed [2*X_BITS-1:0]               product_qr      // w_q x_i
+  output logic [2*X_BITS:0]                        product_i,      // w_i x_i - w_q x_q, registered by the lane adder
+  output logic [2*X_BITS:0]                        product_q       // w_i x_q + w_q x_i
 );
 
   localparam int PRODUCT_BITS = 2 * X_BITS;
@@ -227,10 +225,26 @@ module minerva_ffe_lane
   end
 
   // SAMPLE OPERAND
+  // The sample is registered as its radix-4 Booth digits, each coded as negative, two and one,
+  // so the encoding is done ahead of the product cycle.
+  localparam int DIGITS = X_BITS / 2;
+
+  function automatic logic [DIGITS-1:0][2:0] booth_digits(logic [X_BITS-1:0] sample);
+    logic [DIGITS-1:0][2:0] digits;
+    logic [2:0]             bits;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      bits = {sample[2*digit+1], sample[2*digit], digit == 0 ? 1'b0 : sample[2*digit-1]};
+      digits[digit][2] = bits[2];
+      digits[digit][1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+      digits[digit][0] = bits[1] ^ bits[0];
+    end
+    return digits;
+  endfunction
+
   logic signed [X_BITS-1:0] next_sample_i;
   logic signed [X_BITS-1:0] next_sample_q;
-  logic signed [X_BITS-1:0] operand_sample_i;
-  logic signed [X_BITS-1:0] operand_sample_q;
+  logic [DIGITS-1:0][2:0]   operand_digits_i;
+  logic [DIGITS-1:0][2:0]   operand_digits_q;
   logic                     fetch_first;
 
   assign fetch_first = !start && !(|phase[STEPS-2:1]);
@@ -256,16 +270,25 @@ module minerva_ffe_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_sample_i <= '0;
-      operand_sample_q <= '0;
+      operand_digits_i <= '0;
+      operand_digits_q <= '0;
     end else begin
-      operand_sample_i <= next_sample_i;
-      operand_sample_q <= next_sample_q;
+      operand_digits_i <= booth_digits(next_sample_i);
+      operand_digits_q <= booth_digits(next_sample_q);
     end
   end
 
   // FFE PRODUCTS
-  // Step 0 products of a pass start are cleared: its samples were fetched from the old line.
+  // Both real products of an axis form one Booth array, reduced to a single number here, so
+  // the lane adder sees one operand per lane and axis. The products of a pass start step 0 are
+  // cleared because their samples were fetched from the old line.
+  localparam int SUM_BITS = PRODUCT_BITS + 1;
+  localparam int ROWS = 2 * DIGITS + 1;
+  localparam int ROW_BITS = X_BITS + 2;
+
+  // Each row adds 2^(ROW_BITS-1) instead of extending its sign, and OFFSET takes these back.
+  localparam logic [SUM_BITS-1:0] OFFSET = SUM_BITS'(-(2 * (((1 << (2 * DIGITS)) - 1) / 3)) << (ROW_BITS - 1));
+
   logic signed [X_BITS-1:0] weight_i;
   logic signed [X_BITS-1:0] weight_q;
   logic                     clear_products;
@@ -274,24 +297,71 @@ module minerva_ffe_lane
   assign weight_q = operand_tap_q[TAP_BITS-1:WEIGHT_SHIFT];
   assign clear_products = start && pass_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_rr <= '0;
-      product_qq <= '0;
-      product_rq <= '0;
-      product_qr <= '0;
-    end else if (clear_products) begin
-      product_rr <= '0;
-      product_qq <= '0;
-      product_rq <= '0;
-      product_qr <= '0;
-    end else begin
-      product_rr <= weight_i * operand_sample_i;
-      product_qq <= weight_q * operand_sample_q;
-      product_rq <= weight_i * operand_sample_q;
-      product_qr <= weight_q * operand_sample_i;
+  // Row value plus 2^(ROW_BITS-1), ones' complement when negative.
+  function automatic logic [ROW_BITS-1:0] booth_row(logic [X_BITS-1:0] weight, logic [2:0] code, logic negate);
+    logic [X_BITS:0]     magnitude;
+    logic [ROW_BITS-1:0] value;
+    magnitude = code[0] ? {weight[X_BITS-1], weight} : (code[1] ? {weight, 1'b0} : '0);
+    value = {magnitude[X_BITS], magnitude} ^ {ROW_BITS{code[2] ^ negate}};
+    return {~value[ROW_BITS-1], value[ROW_BITS-2:0]};
+  endfunction
+
+  // Rows of first * first_digits plus or minus other * other_digits. The +1 of a negative
+  // row k is placed below row k+1, and those of the two top rows meet in a half adder.
+  function automatic logic [ROWS-1:0][SUM_BITS-1:0] booth_array(logic [X_BITS-1:0] first,
+                                                                logic [DIGITS-1:0][2:0] first_digits,
+                                                                logic [X_BITS-1:0] other,
+                                                                logic [DIGITS-1:0][2:0] other_digits,
+                                                                logic negate);
+    logic [ROWS-1:0][SUM_BITS-1:0] rows;
+    logic                          top_first;
+    logic                          top_other;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      rows[2*digit] = SUM_BITS'(booth_row(first, first_digits[digit], 1'b0)) << (2 * digit);
+      rows[2*digit+1] = SUM_BITS'(booth_row(other, other_digits[digit], negate)) << (2 * digit);
+      if (digit > 0) begin
+        rows[2*digit][2*digit-2] = first_digits[digit-1][2];
+        rows[2*digit+1][2*digit-2] = other_digits[digit-1][2] ^ negate;
+      end
     end
-  end
+    top_first = first_digits[DIGITS-1][2];
+    top_other = other_digits[DIGITS-1][2] ^ negate;
+    rows[ROWS-1] = OFFSET;
+    rows[ROWS-1][2*DIGITS-2] = top_first ^ top_other;
+    rows[ROWS-1][2*DIGITS-1] = top_first & top_other;
+    return rows;
+  endfunction
+
+  logic [ROWS-1:0][SUM_BITS-1:0] rows_i;
+  logic [ROWS-1:0][SUM_BITS-1:0] rows_q;
+  logic [SUM_BITS-1:0]           save_i;
+  logic [SUM_BITS-1:0]           save_q;
+  logic [SUM_BITS-1:0]           carry_i;
+  logic [SUM_BITS-1:0]           carry_q;
+
+  assign rows_i = booth_array(weight_i, operand_digits_i, weight_q, operand_digits_q, 1'b1);
+  assign rows_q = booth_array(weight_i, operand_digits_q, weight_q, operand_digits_i, 1'b0);
+
+  minerva_compressor_tree #(
+    .OPERANDS (ROWS),
+    .WIDTH    (SUM_BITS)
+  ) u_product_i (
+    .operand (rows_i),
+    .sum     (save_i),
+    .carry   (carry_i)
+  );
+
+  minerva_compressor_tree #(
+    .OPERANDS (ROWS),
+    .WIDTH    (SUM_BITS)
+  ) u_product_q (
+    .operand (rows_q),
+    .sum     (save_q),
+    .carry   (carry_q)
+  );
+
+  assign product_i = clear_products ? '0 : save_i + carry_i;
+  assign product_q = clear_products ? '0 : save_q + carry_q;
 
   // REGRESSOR
   logic signed [X_BITS-1:0] next_regressor_i;

@@ -12,10 +12,8 @@ module minerva_lane_adder
   input  logic                                      start,
   input  logic [STEPS:1]                            phase,
   input  symbol_tag_t                               symbol_tag,
-  input  logic [MAC_LANES-1:0][2*X_BITS-1:0]        product_rr,
-  input  logic [MAC_LANES-1:0][2*X_BITS-1:0]        product_qq,
-  input  logic [MAC_LANES-1:0][2*X_BITS-1:0]        product_rq,
-  input  logic [MAC_LANES-1:0][2*X_BITS-1:0]        product_qr,
+  input  logic [MAC_LANES-1:0][2*X_BITS:0]          product_i,
+  input  logic [MAC_LANES-1:0][2*X_BITS:0]          product_q,
   input  logic signed [FEEDBACK_BITS-1:0]           feedback_i,
   input  logic signed [FEEDBACK_BITS-1:0]           feedback_q,
   output logic [Z_BITS-1:0]                         slicer_i,
@@ -26,47 +24,50 @@ module minerva_lane_adder
   localparam int ACC_BITS = 29;
   localparam int ROUND_SHIFT = 9;
   localparam int FEEDBACK_SHIFT = 7;
-  localparam int TERMS = 2 * MAC_LANES;
+  localparam logic [ACC_BITS-1:0] ROUNDING = ACC_BITS'(1 << (ROUND_SHIFT - 1));
 
-  // The w_q x_q products enter the real sum inverted. The missing +1 of each, one per lane
-  // and step, is added once with the rounding constant.
-  localparam logic [ACC_BITS-1:0] START_I = ACC_BITS'((1 << (ROUND_SHIFT - 1)) + STEPS * MAC_LANES);
-  localparam logic [ACC_BITS-1:0] START_Q = ACC_BITS'(1 << (ROUND_SHIFT - 1));
+  // PRODUCT REGISTERS
+  // The lane products are registered here rather than in the lanes, so the slicer input path
+  // starts next to the adder and the wire from the western lanes falls in the multiply cycle.
+  logic [MAC_LANES-1:0][2*X_BITS:0] term_i;
+  logic [MAC_LANES-1:0][2*X_BITS:0] term_q;
 
-  // PRODUCT TERMS
-  logic [TERMS-1:0][ACC_BITS-1:0] term_i;
-  logic [TERMS-1:0][ACC_BITS-1:0] term_q;
-
-  for (genvar lane = 0; lane < MAC_LANES; lane++) begin : g_lane
-    assign term_i[2*lane] = ACC_BITS'(signed'(product_rr[lane]));
-    assign term_i[2*lane+1] = ~ACC_BITS'(signed'(product_qq[lane]));
-    assign term_q[2*lane] = ACC_BITS'(signed'(product_rq[lane]));
-    assign term_q[2*lane+1] = ACC_BITS'(signed'(product_qr[lane]));
+  always_ff @(posedge clk) begin
+    term_i <= product_i;
+    term_q <= product_q;
   end
 
   // ACCUMULATION
-  // The products of a step and the accumulator are reduced to a sum and a carry vector. The
-  // DFE feedback joins in the carry-propagate adder of the accumulator, so the last step,
-  // where the feedback is zero, has one operand less in front of the rounding.
-  localparam int OPERANDS = TERMS + 1;
+  // The products of a step, the accumulator and the DFE feedback are reduced to a sum and a
+  // carry vector. The feedback is zero in the last step, so the same vectors give the slicer
+  // input.
+  localparam int OPERANDS = MAC_LANES + 2;
 
-  logic [ACC_BITS-1:0] acc_i;
-  logic [ACC_BITS-1:0] acc_q;
-  logic [ACC_BITS-1:0] save_i;
-  logic [ACC_BITS-1:0] save_q;
-  logic [ACC_BITS-1:0] carry_i;
-  logic [ACC_BITS-1:0] carry_q;
-  logic [ACC_BITS-1:0] feedback_term_i;
-  logic [ACC_BITS-1:0] feedback_term_q;
+  logic [OPERANDS-1:0][ACC_BITS-1:0] operand_i;
+  logic [OPERANDS-1:0][ACC_BITS-1:0] operand_q;
+  logic [ACC_BITS-1:0]               acc_i;
+  logic [ACC_BITS-1:0]               acc_q;
+  logic [ACC_BITS-1:0]               save_i;
+  logic [ACC_BITS-1:0]               save_q;
+  logic [ACC_BITS-1:0]               carry_i;
+  logic [ACC_BITS-1:0]               carry_q;
 
-  assign feedback_term_i = ACC_BITS'(feedback_i) << FEEDBACK_SHIFT;
-  assign feedback_term_q = ACC_BITS'(feedback_q) << FEEDBACK_SHIFT;
+  always_comb begin
+    for (int lane = 0; lane < MAC_LANES; lane++) begin
+      operand_i[lane] = ACC_BITS'(signed'(term_i[lane]));
+      operand_q[lane] = ACC_BITS'(signed'(term_q[lane]));
+    end
+    operand_i[MAC_LANES] = acc_i;
+    operand_q[MAC_LANES] = acc_q;
+    operand_i[MAC_LANES+1] = ACC_BITS'(feedback_i) << FEEDBACK_SHIFT;
+    operand_q[MAC_LANES+1] = ACC_BITS'(feedback_q) << FEEDBACK_SHIFT;
+  end
 
   minerva_compressor_tree #(
     .OPERANDS (OPERANDS),
     .WIDTH    (ACC_BITS)
   ) u_accumulate_i (
-    .operand ({acc_i, term_i}),
+    .operand (operand_i),
     .sum     (save_i),
     .carry   (carry_i)
   );
@@ -75,18 +76,18 @@ module minerva_lane_adder
     .OPERANDS (OPERANDS),
     .WIDTH    (ACC_BITS)
   ) u_accumulate_q (
-    .operand ({acc_q, term_q}),
+    .operand (operand_q),
     .sum     (save_q),
     .carry   (carry_q)
   );
 
   always_ff @(posedge clk) begin
     if (start) begin
-      acc_i <= START_I;
-      acc_q <= START_Q;
+      acc_i <= ROUNDING;
+      acc_q <= ROUNDING;
     end else if (|phase[STEPS-1:1]) begin
-      acc_i <= save_i + carry_i + feedback_term_i;
-      acc_q <= save_q + carry_q + feedback_term_q;
+      acc_i <= save_i + carry_i;
+      acc_q <= save_q + carry_q;
     end
   end
 
