@@ -66,19 +66,22 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=qam64",
-      "+test=qam16",
+      "+test=qam16 +seed=2",
+      "+test=qam16 +seed=7",
       "+test=short",
       "+test=overflow",
       "+test=abort",
-      "+test=ring",
-      "+test=reset_core +seed=3",
+      "+test=ring +seed=3",
+      "+test=reset_core +seed=4",
       "+test=reset_ring +seed=5",
-      "+test=reset_both +seed=7"
-    ]
+      "+test=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/minerva_model.py",

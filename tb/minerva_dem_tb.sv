@@ -256,31 +256,22 @@ module minerva_dem_tb;
   logic [15:0] case_config [0:1][$];
   logic [31:0] meta_file [0:15];
   logic [31:0] word_file [0:4095];
-  logic [15:0] config_file [0:255];
+  logic [31:0] config_file [0:255];
   longint play_first_edge [0:1];
   int play_first_index [0:1];
 
-  function automatic bit file_exists(input string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0) begin
-      return 1'b0;
-    end
-    $fclose(handle);
-    return 1'b1;
-  endfunction
-
+  // Files are read over a marker, so a missing or short file is seen.
   task automatic load_case(input int slot, input string name);
     string folder;
+    bit complete;
     folder = {"tests/cases/", name, "/"};
     foreach (meta_file[index]) begin
       meta_file[index] = 32'hFFFF_FFFF;
     end
-    if (!file_exists({folder, "meta.hex"}) || !file_exists({folder, "samples.hex"})
-        || !file_exists({folder, "llr.hex"})) begin
-      fail({"case ", name, " is missing or incomplete"});
-    end
     $readmemh({folder, "meta.hex"}, meta_file);
+    if (meta_file[8] === 32'hFFFF_FFFF || meta_file[0] > 8192 || meta_file[2] > 4096 || meta_file[8] > 256) begin
+      fail({"meta.hex of case ", name, " is missing or not readable"});
+    end
     cases[slot].name = name;
     cases[slot].sample_count = int'(meta_file[0]);
     cases[slot].burst_index = int'(meta_file[1]);
@@ -291,32 +282,36 @@ module minerva_dem_tb;
     cases[slot].cfo = int'(meta_file[6]);
     cases[slot].timing_index = int'(meta_file[7]);
     cases[slot].config_count = int'(meta_file[8]);
-    if (meta_file[8] === 32'hFFFF_FFFF || cases[slot].sample_count > 8192 || cases[slot].word_count > 4096) begin
-      fail({"meta.hex of case ", name, " is not readable"});
+
+    u_source.load(slot, {folder, "samples.hex"}, cases[slot].sample_count, complete);
+    if (!complete) begin
+      fail({"samples.hex of case ", name, " is missing or short"});
     end
 
-    u_source.load(slot, {folder, "samples.hex"}, cases[slot].sample_count);
-
+    // No LLR word has the reserved modulation 3, so all ones marks a missing line.
     foreach (word_file[index]) begin
-      word_file[index] = 32'h0;
+      word_file[index] = 32'hFFFF_FFFF;
     end
     $readmemh({folder, "llr.hex"}, word_file);
     case_words[slot].delete();
     for (int index = 0; index < cases[slot].word_count; index++) begin
+      if (word_file[index] === 32'hFFFF_FFFF) begin
+        fail({"llr.hex of case ", name, " is missing or short"});
+      end
       case_words[slot].push_back(word_file[index]);
     end
 
     case_config[slot].delete();
     if (cases[slot].config_count > 0) begin
-      if (!file_exists({folder, "config.hex"})) begin
-        fail({"config.hex of case ", name, " is missing"});
-      end
       foreach (config_file[index]) begin
-        config_file[index] = 16'h0;
+        config_file[index] = 32'hFFFF_FFFF;
       end
       $readmemh({folder, "config.hex"}, config_file);
       for (int index = 0; index < cases[slot].config_count; index++) begin
-        case_config[slot].push_back(config_file[index]);
+        if (config_file[index][31:16] != 16'h0000) begin
+          fail({"config.hex of case ", name, " is missing or short"});
+        end
+        case_config[slot].push_back(config_file[index][15:0]);
       end
     end
     $display("case %s: %0d samples, burst start %0d, %0d words, modulation %0d, N %0d, passes %0d, timing %0d, %0d writes",
@@ -757,8 +752,14 @@ module minerva_dem_tb;
     u_source.add_flag(payload_second_sample(0, 150) - 1);
     first_edge = core_cycle + 8;
     start_play(0, 0, last_sample(0), first_edge);
-    wait_edge(planned_edge(0, payload_second_sample(0, 40)) + 20);
+    wait_edge(planned_edge(0, second_sample(0, 10)));
     sticky = STATUS_TIMING;
+    check_status(STATE_TRAIN, "while the training symbols are stored");
+
+    // The read reaches the bank about 15 cycles after the request starts
+    wait_edge(replay_point(0) - 15);
+    check_status(STATE_REPLAY, "in the backlog after the training passes");
+    wait_edge(planned_edge(0, payload_second_sample(0, 40)) + 20);
     check_status(STATE_TRACK, "in Track");
     configure(1);
     verify_configuration(1);
@@ -789,6 +790,7 @@ module minerva_dem_tb;
     int id;
     load_case(0, "qam16_basic");
     configure(0);
+    u_source.set_scramble(1'b1);
     u_sink.set_mode(MODE_RANDOM, 60);
     accept_burst(id, 0);
     start_play(0, 0, last_sample(0), core_cycle + 8);
@@ -831,6 +833,7 @@ module minerva_dem_tb;
     longint next_edge;
     load_case(0, "short_burst");
     configure(0);
+    u_source.set_scramble(1'b1);
     u_sink.set_mode(MODE_HIGH);
     accept_burst(id, 0);
     start_play(0, 0, last_sample(0), core_cycle + 8);

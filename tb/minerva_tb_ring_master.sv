@@ -107,7 +107,6 @@ module minerva_tb_ring_master (
   bit core_seen_at [0:HISTORY-1];
   longint core_fall_cycle;               // last cycle in which rst_core_n fell
   longint core_rise_cycle;
-  longint ring_fall_cycle;
 
   initial begin
     cycle = 0;
@@ -117,7 +116,6 @@ module minerva_tb_ring_master (
     core_seen_reset = 1'b1;
     core_fall_cycle = -100;
     core_rise_cycle = -100;
-    ring_fall_cycle = -100;
     for (int index = 0; index < HISTORY; index++) begin
       ring_high_at[index] = 0;
       core_seen_at[index] = 1'b1;
@@ -132,10 +130,6 @@ module minerva_tb_ring_master (
 
   always @(posedge rst_core_n) begin
     core_rise_cycle = cycle;
-  end
-
-  always @(negedge rst_ring_n) begin
-    ring_fall_cycle = cycle;
   end
 
   always @(posedge clk_ring) begin
@@ -169,18 +163,12 @@ module minerva_tb_ring_master (
   // FRAMES
   typedef struct {
     logic [1:0] command;
-    logic [3:0] node;
-    logic [7:0] address;
-    logic [7:0] data;
     int         length;                  // words sent
     bit         finished;                // every echo checked
     logic [1:0] response;
     bit         complete;                // the node took every needed word
-    bit         carried;                 // the access reaches the bank
     logic [7:0] fetched;
     longint     header_cycle;
-    longint     last_cycle;
-    longint     sent_cycle;                // cycle of the header on ring_in
   } frame_t;
 
   frame_t frames [0:FRAMES-1];
@@ -226,11 +214,9 @@ module minerva_tb_ring_master (
     id = frame_count;
     frame_count = frame_count + 1;
     words = (length == 0) ? needed_words(command) : length;
-    frames[id % FRAMES] = '{command: command, node: node, address: address, data: data,
-                            length: words, finished: 1'b0,
-                            response: RESPONSE_NONE, complete: 1'b0, carried: 1'b0,
-                            fetched: 8'h00, header_cycle: -1, last_cycle: -1,
-                            sent_cycle: -1};
+    frames[id % FRAMES] = '{command: command, length: words, finished: 1'b0,
+                            response: RESPONSE_NONE, complete: 1'b0, fetched: 8'h00,
+                            header_cycle: -1};
     content[0] = {command, RESPONSE_NONE, node};
     for (int index = 1; index < 8; index++) begin
       content[index] = 8'h3C + 8'(index);
@@ -269,7 +255,6 @@ module minerva_tb_ring_master (
   logic [7:0] node_address;
   longint     busy_until;                // last busy cycle of the crossing
   bit         held;
-  longint     held_from;
   logic [7:0] held_value;
   bit         held_zero_allowed;         // core reset while the read data register was loaded
   bit         held_live;
@@ -289,7 +274,6 @@ module minerva_tb_ring_master (
     node_address = 8'h00;
     busy_until = -1;
     held = 1'b0;
-    held_from = 0;
     held_value = 8'h00;
     held_zero_allowed = 1'b0;
     held_live = 1'b0;
@@ -440,15 +424,11 @@ module minerva_tb_ring_master (
     busy_until = w + 5;
     if (frame >= 0) begin
       frames[frame % FRAMES].complete = 1'b1;
-      frames[frame % FRAMES].last_cycle = w;
     end
     // The core sees the request early in cycle w+1. A core reset that was
     // low at any time since the header discards the access.
     if (!rst_core_n || (frame >= 0 && core_rise_cycle >= frames[frame % FRAMES].header_cycle)) begin
       return;
-    end
-    if (frame >= 0) begin
-      frames[frame % FRAMES].carried = 1'b1;
     end
     if (write) begin
       scoreboard_write(int'(address[6:0]), data);
@@ -526,9 +506,6 @@ module minerva_tb_ring_master (
       word = transmit.pop_front();
     end else begin
       word = '{valid: 1'b0, data: 8'h00, frame: -1, position: 0};
-    end
-    if (word.valid && word.position == 0 && word.frame >= 0) begin
-      frames[word.frame % FRAMES].sent_cycle = cycle;
     end
     sent[int'(cycle % HISTORY)] = word;
     ring_in_valid = word.valid;
@@ -643,10 +620,6 @@ module minerva_tb_ring_master (
 
   function automatic logic [7:0] expected_value(input int address);
     return scoreboard_read(address);
-  endfunction
-
-  function automatic longint sent_cycle(input int id);
-    return frames[id % FRAMES].sent_cycle;
   endfunction
 
   task automatic set_checking(input bit on);

@@ -23,7 +23,7 @@ module minerva_tb_sample_source (
   logic [31:0] random_state;
   int extra_flags [$];                   // further flagged samples of the playback
 
-  logic [23:0] file_words [0:SAMPLES-1];
+  logic [31:0] file_words [0:SAMPLES-1];
 
   initial begin
     scramble = 1'b0;
@@ -58,13 +58,18 @@ module minerva_tb_sample_source (
     end
   endtask
 
-  task automatic load(input int slot, input string path, input int count);
+  // A missing or short file leaves the marker in place.
+  task automatic load(input int slot, input string path, input int count, output bit complete);
     for (int index = 0; index < SAMPLES; index++) begin
-      file_words[index] = 24'h0;
+      file_words[index] = 32'hFFFF_FFFF;
     end
     $readmemh(path, file_words);
+    complete = count > 0 && count <= SAMPLES;
     for (int index = 0; index < SAMPLES; index++) begin
-      samples[slot][index] = file_words[index];
+      if (index < count && file_words[index][31:24] != 8'h00) begin
+        complete = 1'b0;
+      end
+      samples[slot][index] = file_words[index][23:0];
       sampled_edge[slot][index] = -1;
     end
     sample_count[slot] = count;
