@@ -206,12 +206,15 @@ When timing is found the state is Train, and every symbol from training
 symbol 0 on is stored. Once N symbols are stored, the N training symbols are
 replayed TRAIN_PASSES times, one symbol every replay interval (4 cycles), each
 pass starting again at symbol 0 with the reference sequence restarted. The
+first training read takes the read slot right after the capture write of
+symbol N-1. The
 payload symbols N, N+1, ... follow in order. Training symbols give no LLR
 words.
 
-- With TRAIN_PASSES = 0 there is no training. The first payload read comes N
-  replay intervals after symbol N-1 is stored, and the equalizer works from
-  the presets.
+- With TRAIN_PASSES = 0 there is no training. The read pointer still steps
+  over the N training symbols, one replay interval each, with no symbol
+  passed on, so the first payload read comes N replay intervals after symbol
+  N-1 is stored. The equalizer then works from the presets.
 - With TRAIN_LENGTH = 0 there is no training either, and symbol 0 is the
   first payload symbol.
 - A burst that ends with fewer than N symbols stored gives no LLR word.
@@ -333,8 +336,9 @@ which llr_valid and llr_ready are both high.
      - 0
 
 Each LLR is 5-bit two's complement from -15 to 15, positive when bit 0 is
-the more likely. The modulation values 0 and 3 are reserved, and the words
-of a burst configured with one of them are not defined.
+the more likely. The modulation values 0 and 3 are reserved. CONTROL stores
+and reads back whatever is written, but the words of a burst configured with
+a reserved value are not defined.
 
 The east port holds an output register, which drives the pins, and a
 two-entry skid buffer behind it. llr_ready goes straight to the output

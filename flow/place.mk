@@ -3,3 +3,4 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl

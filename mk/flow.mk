@@ -41,7 +41,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS = $(RTL_FILES) constraints/minerva_dem_func.sdc flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash flow/floorplan.mk flow/floorplan.py flow/make_tracks.tcl \
   flow/fastroute.tcl flow/pdn.tcl flow/post_floorplan.tcl
-PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash flow/place.mk flow/scan_stitch.tcl mk/flow.mk
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl mk/flow.mk
 CTS_INPUTS = $(FLOW_STAMPS)/place.hash flow/cts.mk flow/post_cts.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.hash flow/route.mk flow/global_route.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/route.hash
@@ -82,8 +82,6 @@ $(FLOORPLAN_ODB): $(FLOW_STAMPS)/floorplan.hash | $(SYNTH_ODB)
 place: $(PLACED_ODB)
 $(PLACED_ODB): $(FLOW_STAMPS)/place.hash | $(FLOORPLAN_ODB)
 	$(ORFS) do-place
-	$(ORFS) do-3_6_place_repair_timing
-	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(call keep_stage,3_place,$@)
 
 cts: $(CTS_ODB)
