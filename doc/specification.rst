@@ -623,8 +623,10 @@ Test cases
 ----------
 
 ``model/make_cases.py`` writes the cases into tests/cases/ (the file formats are in the
-README there). Every case is one burst at 30 dB with the default configuration unless noted, and
-the model's LLR stream of every case reproduces the transmitted bits without error.
+README there). Every case is one burst at 30 dB with the default configuration unless noted. The
+model's LLR stream reproduces the transmitted bits without error in every case but
+dfe_limit and pass_restart, which are stress cases for saturation and short training
+and decode with many errors on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -719,6 +721,33 @@ the model's LLR stream of every case reproduces the transmitted bits without err
      - 15
      - 2
      -
+   * - dfe_limit
+     - 64-QAM
+     - 80
+     - mild
+     - -12
+     - 0.1
+     - 6
+     - 0
+     - mu_dfe 6 and presets near the limit, so DFE taps saturate
+   * - pass_restart
+     - 16-QAM
+     - 60
+     - other
+     - +18
+     - -0.1
+     - 8
+     - 0
+     - N = 12, two passes, mu_ffe 8, LLR_SCALE 11, three FFE presets
+   * - late_sync
+     - 16-QAM
+     - 40
+     - mild
+     - -20
+     - 8
+     - 0
+     - 0
+     - also played flagged on sample 0, where the sync word falls on the timeout sample
 
 .. list-table:: Channel paths (delay in samples, gain, phase in degrees)
    :header-rows: 1
@@ -741,7 +770,9 @@ the model's LLR stream of every case reproduces the transmitted bits without err
      - (5.5, 0.12, -30)
 
 config_mid sets FFE tap 0 to (0x0800, -0x0400), FFE tap 1 to (0x0100, 0x0080) and DFE tap 1 to
-(-0x0200, 0x0100) as presets (real, imaginary).
+(-0x0200, 0x0100) as presets (real, imaginary). dfe_limit sets FFE tap 0 to (0x2000, 0), FFE tap 2 to
+(0, 0x7FFF) and DFE tap 1 to (0, 0x7FFF). pass_restart sets FFE taps 0 to 2 to (0x1000, 0x0800),
+(0x0400, -0x0200) and (-0x0200, 0x0300).
 
 Model traces
 ------------

@@ -25,7 +25,18 @@ CASES = {
                     "ffe_preset": {0: (0x0800, -0x0400), 1: (0x0100, 0x0080)},
                     "dfe_preset": {1: (-0x0200, 0x0100)}}),
     "qam16_long": (model.MOD_16QAM, 500, "other", 40e3, 0.25, 15, -3.0, 109, 0, {}),
+    "dfe_limit": (model.MOD_64QAM, 80, "mild", -12e3, 0.1, 6, 0.0, 110, 0,
+                  {"mu_dfe": 6, "ffe_preset": {0: (0x2000, 0), 2: (0, 0x7FFF)},
+                   "dfe_preset": {1: (0, 0x7FFF)}}),
+    "pass_restart": (model.MOD_16QAM, 60, "other", 18e3, -0.1, 8, 0.0, 111, 0,
+                     {"train_length": 12, "train_passes": 2, "mu_ffe": 8, "llr_scale": 11,
+                      "ffe_preset": {0: (0x1000, 0x0800), 1: (0x0400, -0x0200), 2: (-0x0200, 0x0300)}}),
+    "late_sync": (model.MOD_16QAM, 40, "mild", -20e3, 8.0, 0, 0.0, 112, 8, {}),
 }
+
+# The bench also flags these samples of a case as the burst start. The sync
+# peak then falls on the timeout sample, so acquisition must fail.
+EARLY_FLAGS = {"late_sync": 0}
 
 
 def case_config(modulation, changes):
@@ -52,8 +63,28 @@ def make_case(name):
         raise RuntimeError("%s: timing at %s, expected %d" % (name, acquisition.found, burst.expected_first))
     if len(result.llr_words) != payload:
         raise RuntimeError("%s: %d LLR words for %d payload symbols" % (name, len(result.llr_words), payload))
+    if name in EARLY_FLAGS:
+        check_early_flag(name, burst, config, EARLY_FLAGS[name])
     errors, bits = channel.bit_errors(burst, result.llr_words)
     return burst, config, result, errors, bits
+
+
+def check_early_flag(name, burst, config, flag):
+    early = model.run_burst(burst.samples, flag, config)
+    acquisition = early.acquisition
+    peak = model.ACQUIRE_TIMEOUT - 1
+    metric = acquisition.metric
+    if not acquisition.timeout or early.llr_words:
+        raise RuntimeError("%s: a burst start on sample %d does not time out" % (name, flag))
+    if burst.burst_start - flag + acquisition_peak(burst, config) != model.ACQUIRE_TIMEOUT:
+        raise RuntimeError("%s: the sync peak is not on the timeout sample" % name)
+    if not (metric[peak] >= config.timing_threshold << model.TIMING_THRESHOLD_SHIFT
+            and metric[peak] >= metric[peak - 1] and metric[peak] > metric[peak + 1]):
+        raise RuntimeError("%s: no sync peak at sample %d after the early burst start" % (name, peak))
+
+
+def acquisition_peak(burst, config):
+    return model.run_burst(burst.samples, burst.burst_start, config).acquisition.found
 
 
 def write_case(name, directory):

@@ -13,6 +13,7 @@ module minerva_dem_tb;
   localparam real CORE_RESET_NS = 166.7;
   localparam real RING_RESET_NS = 41.7;
   localparam real RING_PERIOD_NS = 41.666;
+  localparam int ACQUIRE_TIMEOUT = 160;      // sample processed without a peak
 
   localparam int STATE_IDLE = 0;
   localparam int STATE_ACQUIRE = 1;
@@ -84,6 +85,17 @@ module minerva_dem_tb;
   always @(posedge clk_ring) begin
     ring_cycle = ring_cycle + 1;
     ring_edge_time = $realtime;
+  end
+
+  // scan_clk copies clk_ring in the scan scenario, so the ring node sees the
+  // same edges whichever of the two clocks its tree takes.
+  bit scan_follow;
+  initial scan_follow = 1'b0;
+
+  always @(clk_ring) begin
+    if (scan_follow) begin
+      scan_clk = clk_ring;
+    end
   end
 
   // DEVICE UNDER TEST
@@ -442,11 +454,14 @@ module minerva_dem_tb;
   endtask
 
   task automatic start_play(input int slot, input int first, input int last, input longint first_edge,
-                            input bit immediate = 1'b0);
+                            input bit immediate = 1'b0, input int flag = -1);
     play_first_edge[slot] = first_edge;
     play_first_index[slot] = first;
+    if (flag < 0) begin
+      flag = cases[slot].burst_index;
+    end
     fork
-      u_source.play(slot, first, last, cases[slot].burst_index, first_edge, immediate);
+      u_source.play(slot, first, last, flag, first_edge, immediate);
     join_none
   endtask
 
@@ -780,6 +795,13 @@ module minerva_dem_tb;
     if (adjacent_catch_ups == 0) begin
       fail("no burst caught up with its read in the interval of a capture write");
     end
+
+    // DFE tap at its positive limit with a large DFE step, then two short
+    // training passes that start from a cleared delay line
+    load_case(0, "dfe_limit");
+    clean_burst(0);
+    load_case(1, "pass_restart");
+    clean_burst(1);
   endtask
 
   // TEST: QAM16
@@ -889,6 +911,21 @@ module minerva_dem_tb;
     sticky = STATUS_TIMING;
     check_status(STATE_IDLE, "after back-to-back bursts");
     check_cfo(1);
+
+    // Burst start flagged early, so that the sync peak is decided while the
+    // timeout sample is processed: no timing, no words
+    load_case(0, "late_sync");
+    if (cases[0].burst_index + cases[0].timing_index != ACQUIRE_TIMEOUT) begin
+      fail("late_sync does not put the sync peak on the timeout sample from sample 0");
+    end
+    configure(0);
+    accept_burst(id, 0, 0);
+    start_play(0, 0, last_sample(0), core_cycle + 8, 1'b0, 0);
+    wait_play();
+    wait_cycles(BURST_END_GAP + 200);
+    sticky = STATUS_FAILED;
+    check_status(STATE_IDLE, "after a burst with its sync word past the timeout");
+    clean_burst(0);
   endtask
 
   // TEST: OVERFLOW
@@ -1299,6 +1336,58 @@ module minerva_dem_tb;
     check_status(STATE_IDLE, "after a burst with ring traffic");
     check_cfo(0);
     clean_burst(0);
+    scan_capture();
+    for (int address = 1; address < 8; address++) begin
+      u_ring.check_register(8'(address));
+    end
+    check_status(STATE_IDLE, "after scan mode");
+    clean_burst(0);
+  endtask
+
+  // SCAN MODE
+  // scan_mode high with scan_enable low and the core held in reset. The ring
+  // reset then skips its synchronizer, and the node must forward every word
+  // one ring cycle later from the first edge after rst_ring_n rises. Both
+  // resets then act again in functional mode.
+  task automatic scan_capture();
+    longint forwarded;
+    clear_of_edges();
+    u_source.stop();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    sticky = 8'h00;
+    wait_ring(2);
+    scan_enable = 1'b0;
+    scan_mode = 1'b1;
+    u_ring.set_bypass(1'b1);
+    scan_follow = 1'b1;
+    wait_ring(2);
+    clear_of_edges();
+    rst_ring_n = 1'b1;
+    wait_ring(4);
+    u_ring.set_bypass_traffic(1'b1);
+    wait_ring(160);
+    u_ring.set_bypass_traffic(1'b0);
+    wait_ring(4);
+    forwarded = u_ring.bypass_words;
+    if (forwarded < 100) begin
+      fail($sformatf("scan mode: only %0d ring words forwarded", forwarded));
+    end
+    $display("scan mode: %0d ring words forwarded", forwarded);
+
+    clear_of_edges();
+    rst_ring_n = 1'b0;
+    wait_ring(2);
+    scan_follow = 1'b0;
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    u_ring.set_bypass(1'b0);
+    #(CORE_RESET_NS);
+    clear_of_edges();
+    rst_ring_n = 1'b1;
+    rst_core_n = 1'b1;
+    core_release_edge = core_cycle;
+    wait_ring(6);
   endtask
 
   task automatic check_cfo_zero();

@@ -440,6 +440,74 @@ module minerva_tb_ring_master (
     end
   endtask
 
+  // SCAN MODE
+  // With scan_mode high the ring reset skips its synchronizer, so the node
+  // forwards from the first edge after rst_ring_n rises. Only frames for
+  // another node are sent, because the responses of node 5 follow the
+  // synchronized resets that the rules above count.
+  bit bypass;
+  bit bypass_traffic;
+  longint bypass_words;
+  logic [31:0] bypass_random;
+  int bypass_left;
+
+  initial begin
+    bypass = 1'b0;
+    bypass_traffic = 1'b0;
+    bypass_words = 0;
+    bypass_random = 32'h1357_9BDF;
+    bypass_left = 0;
+  end
+
+  function automatic word_t bypass_next();
+    word_t word;
+    bypass_random ^= bypass_random << 13;
+    bypass_random ^= bypass_random >> 17;
+    bypass_random ^= bypass_random << 5;
+    word = '{valid: 1'b0, data: 8'h00, frame: -1, position: 0};
+    if (!bypass_traffic) begin
+      bypass_left = 0;
+    end else if (bypass_left > 0) begin
+      word.valid = 1'b1;
+      word.data = bypass_random[15:8];
+      bypass_left = bypass_left - 1;
+    end else if (bypass_random[2:0] != 3'd0) begin
+      word.valid = 1'b1;
+      word.data = {bypass_random[7:6], RESPONSE_NONE, bypass_random[3:0] == NODE_ID ? 4'h3 : bypass_random[3:0]};
+      bypass_left = int'(bypass_random[18:16]);
+    end
+    return word;
+  endfunction
+
+  task automatic bypass_word(input word_t word);
+    if (checking) begin
+      if (!rst_ring_n || ring_high_at[int'(cycle % HISTORY)] < 1) begin
+        if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00) begin
+          fail($sformatf("scan mode: ring_out should be idle in reset, got valid %b data %02h",
+                         ring_out_valid, ring_out_data));
+        end
+      end else if (ring_out_valid !== word.valid || ring_out_data !== word.data) begin
+        fail($sformatf("scan mode: ring_out %b/%02h, expected %b/%02h one cycle after it was sent",
+                       ring_out_valid, ring_out_data, word.valid, word.data));
+      end else if (word.valid) begin
+        bypass_words = bypass_words + 1;
+      end
+      words_checked = words_checked + 1;
+    end
+    word = bypass_next();
+    sent[int'(cycle % HISTORY)] = word;
+    ring_in_valid = word.valid;
+    ring_in_data = word.data;
+  endtask
+
+  task automatic set_bypass(input bit on);
+    bypass = on;
+  endtask
+
+  task automatic set_bypass_traffic(input bit on);
+    bypass_traffic = on;
+  endtask
+
   // MONITOR AND DRIVER
   longint words_checked;
   initial words_checked = 0;
@@ -447,6 +515,16 @@ module minerva_tb_ring_master (
   always @(negedge clk_ring) begin
     longint w;
     word_t word;
+    w = cycle - 1;
+    word = sent[int'(w % HISTORY)];
+    if (bypass) begin
+      bypass_word(word);
+    end else begin
+      model_and_send(w, word);
+    end
+  end
+
+  task automatic model_and_send(input longint w, input word_t word);
     bit expect_idle;
     logic [7:0] expect_data;
     bit response_choice;
@@ -454,8 +532,6 @@ module minerva_tb_ring_master (
     bit any_data;
     bit matched;
 
-    w = cycle - 1;
-    word = sent[int'(w % HISTORY)];
     model_word(w, word, expect_idle, expect_data, response_choice, alternative_data, any_data);
 
     // The node output is idle while its own reset holds
@@ -510,7 +586,7 @@ module minerva_tb_ring_master (
     sent[int'(cycle % HISTORY)] = word;
     ring_in_valid = word.valid;
     ring_in_data = word.data;
-  end
+  endtask
 
   // ACCESS TASKS
   task automatic wait_frame(input int id);
