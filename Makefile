@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/minerva_dem.toml
 PYTHON ?= python3
 
 include mk/flow.mk
+include mk/checks.mk
 
 # MODEL AND CASES
 .PHONY: cases model-test
@@ -29,6 +30,7 @@ ci: model-test
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 	$(PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB)
+	$(MAKE) checks
 
 # LAYOUT PICTURE
 # The picture in runs/ is drawn from the placed database (routing hidden) or,

@@ -169,7 +169,7 @@ proc build_enable_tree {block root_net} {
       set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
       set name "scan_enable_tree_${level}_[expr {$first / 8}]"
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
       set net [odb::dbNet_create $block $name]
       foreach entry $group {
         set iterm [lindex $entry 0]

@@ -83,6 +83,7 @@ place: $(PLACED_ODB)
 $(PLACED_ODB): $(FLOW_STAMPS)/place.hash | $(FLOORPLAN_ODB)
 	$(ORFS) do-place
 	$(call keep_stage,3_place,$@)
+	cp $(FLOW_BUILD)/reports/ihp-sg13g2/minerva_dem/base/scan_chains.txt $(dir $@)scan_chains.txt
 
 cts: $(CTS_ODB)
 $(CTS_ODB): $(FLOW_STAMPS)/cts.hash | $(PLACED_ODB)

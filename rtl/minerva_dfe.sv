@@ -73,8 +73,10 @@ module minerva_dfe
         history_q[index] <= '0;
       end
     end else begin
-      history_i <= next_history_i;
-      history_q <= next_history_q;
+      for (int index = 0; index < HISTORY; index++) begin
+        history_i[index] <= next_history_i[index];
+        history_q[index] <= next_history_q[index];
+      end
     end
   end
 

@@ -234,9 +234,7 @@ module minerva_ffe_lane
     logic [2:0]             bits;
     for (int digit = 0; digit < DIGITS; digit++) begin
       bits = {sample[2*digit+1], sample[2*digit], digit == 0 ? 1'b0 : sample[2*digit-1]};
-      digits[digit][2] = bits[2];
-      digits[digit][1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-      digits[digit][0] = bits[1] ^ bits[0];
+      digits[digit] = {bits[2], (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]), bits[1] ^ bits[0]};
     end
     return digits;
   endfunction
@@ -316,13 +314,21 @@ module minerva_ffe_lane
     logic [ROWS-1:0][SUM_BITS-1:0] rows;
     logic                          top_first;
     logic                          top_other;
+    logic [SUM_BITS-1:0]           row_first;
+    logic [SUM_BITS-1:0]           row_other;
+    logic [2:0]                    digit_first;
+    logic [2:0]                    digit_other;
     for (int digit = 0; digit < DIGITS; digit++) begin
-      rows[2*digit] = SUM_BITS'(booth_row(first, first_digits[digit], 1'b0)) << (2 * digit);
-      rows[2*digit+1] = SUM_BITS'(booth_row(other, other_digits[digit], negate)) << (2 * digit);
+      row_first = SUM_BITS'(booth_row(first, first_digits[digit], 1'b0)) << (2 * digit);
+      row_other = SUM_BITS'(booth_row(other, other_digits[digit], negate)) << (2 * digit);
       if (digit > 0) begin
-        rows[2*digit][2*digit-2] = first_digits[digit-1][2];
-        rows[2*digit+1][2*digit-2] = other_digits[digit-1][2] ^ negate;
+        digit_first = first_digits[digit-1];
+        digit_other = other_digits[digit-1];
+        row_first[2*digit-2] = digit_first[2];
+        row_other[2*digit-2] = digit_other[2] ^ negate;
       end
+      rows[2*digit] = row_first;
+      rows[2*digit+1] = row_other;
     end
     top_first = first_digits[DIGITS-1][2];
     top_other = other_digits[DIGITS-1][2] ^ negate;
