@@ -4,7 +4,8 @@ Runs
 Every run below was made from a committed state with ``make place`` (8
 threads), unless its record says otherwise. Timing is at slow_1p08V_125C
 with ideal clocks, placement parasitics, 0.2 ns setup uncertainty and 5%
-derates. Hold is at fast_1p32V_m40C after the repair of the place stage.
+derates. Hold is at fast_1p32V_m40C after the repair of the place stage, where
+that stage repaired it (runs B and C).
 Area is the placed standard-cell and macro area that the placer reports.
 No run has reached detailed routing, so there is no DRC count yet.
 
@@ -47,6 +48,15 @@ No run has reached detailed routing, so there is no DRC count yet.
      - 0
      - not run
      - 1,430,247
+   * - D
+     - 47b64d9
+     - placement with setup repair, no rebuffering (6 threads)
+     - -1.02
+     - -173.9
+     - not judged (ideal clocks)
+     - 0
+     - not run
+     - 1,418,816
 
 Records:
 
@@ -54,5 +64,6 @@ Records:
   MAC_LANES.
 - ``place_b.rst``: unrepaired against repaired placed timing.
 - ``place_c.rst``: Booth multipliers and timing repair in the place stage.
+- ``place_d.rst``: fused lane products and repair without rebuffering.
 
-``minerva_dem_place.png`` is the placed layout of run C (``make picture``).
+``minerva_dem_place.png`` is the placed layout of run D (``make picture``).
