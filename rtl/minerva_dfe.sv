@@ -31,7 +31,8 @@ module minerva_dfe
   localparam int WEIGHT_SHIFT = TAP_BITS - X_BITS;
   localparam int TERM_BITS = X_BITS + 5;
   localparam int SHIFTED_BITS = TERM_BITS + 7;
-  localparam int TOTAL_BITS = SHIFTED_BITS + 1;
+  localparam int CLAMP_BITS = TAP_BITS + 1;
+  localparam int TOTAL_BITS = CLAMP_BITS + 1;
   localparam int HISTORY = DFE_TAPS + 1;
   localparam logic signed [TOTAL_BITS-1:0] TAP_MAX = TOTAL_BITS'((1 <<< (TAP_BITS - 1)) - 1);
   localparam logic signed [TOTAL_BITS-1:0] TAP_MIN = -TOTAL_BITS'(1 <<< (TAP_BITS - 1));
@@ -81,37 +82,101 @@ module minerva_dfe
   end
 
   // TAPS
-  logic signed [TAP_BITS-1:0] tap_i [DFE_TAPS];
-  logic signed [TAP_BITS-1:0] tap_q [DFE_TAPS];
-  logic signed [TERM_BITS-1:0] step_i [DFE_TAPS];  // e conj(d), in units of 128
-  logic signed [TERM_BITS-1:0] step_q [DFE_TAPS];
-  logic signed [TAP_BITS-1:0] updated_i [DFE_TAPS];
-  logic signed [TAP_BITS-1:0] updated_q [DFE_TAPS];
-  logic                       commit;
+  // The step of the newer error is shifted in phase STEPS-1, the cycle before the next start
+  // commits it, so the tap update is one subtraction. The tap is an integer, so the floor
+  // of the shifted step alone equals that of the shifted difference.
+  logic signed [TAP_BITS-1:0]     tap_i [DFE_TAPS];
+  logic signed [TAP_BITS-1:0]     tap_q [DFE_TAPS];
+  logic signed [TERM_BITS-1:0]    step_i [DFE_TAPS];  // e conj(d), in units of 128
+  logic signed [TERM_BITS-1:0]    step_q [DFE_TAPS];
+  logic signed [CLAMP_BITS-1:0]   shifted_i [DFE_TAPS];
+  logic signed [CLAMP_BITS-1:0]   shifted_q [DFE_TAPS];
+  logic signed [TAP_BITS-1:0]     updated_i [DFE_TAPS];
+  logic signed [TAP_BITS-1:0]     updated_q [DFE_TAPS];
+  logic [15:0]                    shift_select;       // one-hot step size
+  logic                           commit;
 
   assign commit = start && older_valid && !pass_start;
 
-  function automatic logic signed [TAP_BITS-1:0] step_tap(logic signed [TAP_BITS-1:0] tap,
-                                                          logic signed [TERM_BITS-1:0] term,
-                                                          logic [3:0] shift);
+  // The step size only changes at a burst start, long before the first update.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_select <= '0;
+    end else begin
+      shift_select <= 16'(1) << mu_dfe;
+    end
+  end
+
+  // A shifted step beyond twice the tap range saturates the tap either way, so it is clamped
+  // to CLAMP_BITS, which keeps the tap adder short.
+  function automatic logic signed [CLAMP_BITS-1:0] shift_step(logic signed [TERM_BITS-1:0] term,
+                                                              logic [15:0] select);
     logic signed [SHIFTED_BITS-1:0] scaled;
-    logic signed [TOTAL_BITS-1:0]   total;
+    logic signed [SHIFTED_BITS-1:0] candidate;
+    logic signed [SHIFTED_BITS-1:0] upper;
+    logic signed [SHIFTED_BITS-1:0] result;
+    logic                           too_large;
     scaled = {term, 7'd0};
-    scaled = scaled >>> shift;
-    total = TOTAL_BITS'(tap) - TOTAL_BITS'(scaled);
-    if (total > TAP_MAX) begin
-      return TAP_MAX[TAP_BITS-1:0];
+    result = '0;
+    too_large = 1'b0;
+    for (int amount = 0; amount < 16; amount++) begin
+      candidate = scaled >>> amount;
+      upper = scaled >>> (CLAMP_BITS - 1 + amount);
+      result |= candidate & {SHIFTED_BITS{select[amount]}};
+      too_large |= select[amount] && !((&upper) || !(|upper));
     end
-    if (total < TAP_MIN) begin
-      return TAP_MIN[TAP_BITS-1:0];
+    if (too_large) begin
+      return term < 0 ? {1'b1, {(CLAMP_BITS-1){1'b0}}} : {1'b0, {(CLAMP_BITS-1){1'b1}}};
     end
-    return total[TAP_BITS-1:0];
+    return result[CLAMP_BITS-1:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < DFE_TAPS; index++) begin
+        shifted_i[index] <= '0;
+        shifted_q[index] <= '0;
+      end
+    end else if (phase[STEPS-1]) begin
+      for (int index = 0; index < DFE_TAPS; index++) begin
+        shifted_i[index] <= shift_step(step_i[index], shift_select);
+        shifted_q[index] <= shift_step(step_q[index], shift_select);
+      end
+    end
+  end
+
+  // The difference is a carry select on the low half of the tap, both upper halves saturated
+  // ahead of the carry, so the longest carry chain is about half the tap width.
+  localparam int TAP_LOW_BITS = TAP_BITS / 2;
+  localparam int TAP_HIGH_BITS = TOTAL_BITS - TAP_LOW_BITS;
+
+  function automatic logic signed [TAP_BITS-1:0] saturate_high(logic signed [TAP_HIGH_BITS-1:0] high,
+                                                               logic [TAP_LOW_BITS-1:0] low);
+    if (high[TAP_HIGH_BITS-1] != high[TAP_HIGH_BITS-2] || high[TAP_HIGH_BITS-2] != high[TAP_BITS-1-TAP_LOW_BITS]) begin
+      return high[TAP_HIGH_BITS-1] ? TAP_MIN[TAP_BITS-1:0] : TAP_MAX[TAP_BITS-1:0];
+    end
+    return {high[TAP_BITS-1-TAP_LOW_BITS:0], low};
+  endfunction
+
+  function automatic logic signed [TAP_BITS-1:0] step_tap(logic signed [TAP_BITS-1:0] tap,
+                                                          logic signed [CLAMP_BITS-1:0] shifted);
+    logic [TAP_LOW_BITS:0]              low;
+    logic signed [TAP_HIGH_BITS-1:0]    tap_high;
+    logic signed [TAP_HIGH_BITS-1:0]    inverted_high;
+    logic signed [TAP_BITS-1:0]         result_0;
+    logic signed [TAP_BITS-1:0]         result_1;
+    low = {1'b0, tap[TAP_LOW_BITS-1:0]} + {1'b0, ~shifted[TAP_LOW_BITS-1:0]} + 1'b1;
+    tap_high = TAP_HIGH_BITS'(tap >>> TAP_LOW_BITS);
+    inverted_high = ~TAP_HIGH_BITS'(shifted >>> TAP_LOW_BITS);
+    result_0 = saturate_high(tap_high + inverted_high, low[TAP_LOW_BITS-1:0]);
+    result_1 = saturate_high(tap_high + inverted_high + 1'b1, low[TAP_LOW_BITS-1:0]);
+    return low[TAP_LOW_BITS] ? result_1 : result_0;
   endfunction
 
   always_comb begin
     for (int index = 0; index < DFE_TAPS; index++) begin
-      updated_i[index] = step_tap(tap_i[index], step_i[index], mu_dfe);
-      updated_q[index] = step_tap(tap_q[index], step_q[index], mu_dfe);
+      updated_i[index] = step_tap(tap_i[index], shifted_i[index]);
+      updated_q[index] = step_tap(tap_q[index], shifted_q[index]);
     end
   end
 
@@ -135,16 +200,116 @@ module minerva_dfe
   end
 
   // LMS STEP OF THE NEWER ERROR
-  // In phase STEPS-2 history[0] is the decision of that error's own symbol. Every product has
-  // the same error, so its odd multiples are formed once and each product only selects one
-  // (with the sign of the stored level flipped back).
-  logic [3:0][TERM_BITS-1:0] multiple_i;            // 1, 3, 5 and 7 times the error
-  logic [3:0][TERM_BITS-1:0] multiple_q;
+  // In phase STEPS-2 history[0] is the decision of that error's own symbol. Each step is the
+  // sum of two error-times-level products, formed as radix-4 Booth rows read straight from the
+  // error and history registers, reduced together and summed once.
+  localparam int STEP_ROWS = 5;
 
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      multiple_i[index] = TERM_BITS'(error_i) * TERM_BITS'(2 * index + 1);
-      multiple_q[index] = TERM_BITS'(error_q) * TERM_BITS'(2 * index + 1);
+  // Booth digit of a level as negative, two and one.
+  function automatic logic [2:0] level_digit(logic signed [3:0] level, int digit);
+    logic [2:0] bits;
+    bits = {level[2*digit+1], level[2*digit], digit == 0 ? 1'b0 : level[2*digit-1]};
+    return {bits[2], (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]), bits[1] ^ bits[0]};
+  endfunction
+
+  // Row of value * digit, inverted when negative; its +1 is added elsewhere.
+  function automatic logic [TERM_BITS-1:0] level_row(logic signed [X_BITS-1:0] value,
+                                                     logic [2:0] code,
+                                                     logic negate);
+    logic [TERM_BITS-1:0] magnitude;
+    magnitude = code[0] ? TERM_BITS'(value) : (code[1] ? TERM_BITS'(value) << 1 : '0);
+    return magnitude ^ {TERM_BITS{code[2] ^ negate}};
+  endfunction
+
+  // Rows of sign_a * value_a * level_a + sign_b * value_b * level_b. The +1 bits of inverted
+  // rows go in the free low bits of the upper rows and in a fifth row.
+  function automatic logic [STEP_ROWS-1:0][TERM_BITS-1:0] level_rows(logic signed [X_BITS-1:0] value_a,
+                                                                     logic signed [3:0] level_a,
+                                                                     logic negate_a,
+                                                                     logic signed [X_BITS-1:0] value_b,
+                                                                     logic signed [3:0] level_b,
+                                                                     logic negate_b);
+    logic [STEP_ROWS-1:0][TERM_BITS-1:0] rows;
+    logic [2:0]                          low_a;
+    logic [2:0]                          low_b;
+    logic [2:0]                          high_a;
+    logic [2:0]                          high_b;
+    logic                                invert_high_a;
+    logic                                invert_high_b;
+    low_a = level_digit(level_a, 0);
+    low_b = level_digit(level_b, 0);
+    high_a = level_digit(level_a, 1);
+    high_b = level_digit(level_b, 1);
+    invert_high_a = high_a[2] ^ negate_a;
+    invert_high_b = high_b[2] ^ negate_b;
+    rows[0] = level_row(value_a, low_a, negate_a);
+    rows[1] = level_row(value_b, low_b, negate_b);
+    rows[2] = level_row(value_a, high_a, negate_a) << 2;
+    rows[3] = level_row(value_b, high_b, negate_b) << 2;
+    rows[2][0] = low_b[2] ^ negate_b;
+    rows[3][0] = low_a[2] ^ negate_a;
+    rows[4] = '0;
+    rows[4][2] = invert_high_a ^ invert_high_b;
+    rows[4][3] = invert_high_a & invert_high_b;
+    return rows;
+  endfunction
+
+  // Carry select on the low half, so the longest carry chain is about half the width.
+  localparam int LOW_BITS = TERM_BITS / 2;
+
+  function automatic logic [TERM_BITS-1:0] split_sum(logic [TERM_BITS-1:0] save, logic [TERM_BITS-1:0] carry);
+    logic [LOW_BITS:0]             low;
+    logic [TERM_BITS-LOW_BITS-1:0] high_0;
+    logic [TERM_BITS-LOW_BITS-1:0] high_1;
+    low = {1'b0, save[LOW_BITS-1:0]} + {1'b0, carry[LOW_BITS-1:0]};
+    high_0 = save[TERM_BITS-1:LOW_BITS] + carry[TERM_BITS-1:LOW_BITS];
+    high_1 = save[TERM_BITS-1:LOW_BITS] + carry[TERM_BITS-1:LOW_BITS] + 1'b1;
+    return {low[LOW_BITS] ? high_1 : high_0, low[LOW_BITS-1:0]};
+  endfunction
+
+  // The history holds negated levels, so e conj(d) has real part -(e_i h_i + e_q h_q) and
+  // imaginary part e_i h_q - e_q h_i.
+  for (genvar tap = 0; tap < DFE_TAPS; tap++) begin : g_step
+    logic signed [3:0]                   level_i;
+    logic signed [3:0]                   level_q;
+    logic [STEP_ROWS-1:0][TERM_BITS-1:0] rows_i;
+    logic [STEP_ROWS-1:0][TERM_BITS-1:0] rows_q;
+    logic [TERM_BITS-1:0]                save_i;
+    logic [TERM_BITS-1:0]                save_q;
+    logic [TERM_BITS-1:0]                carry_i;
+    logic [TERM_BITS-1:0]                carry_q;
+
+    assign level_i = history_i[tap+1];
+    assign level_q = history_q[tap+1];
+    assign rows_i = level_rows(error_i, level_i, 1'b1, error_q, level_q, 1'b1);
+    assign rows_q = level_rows(error_i, level_q, 1'b0, error_q, level_i, 1'b1);
+
+    minerva_compressor_tree #(
+      .OPERANDS (STEP_ROWS),
+      .WIDTH    (TERM_BITS)
+    ) u_step_i (
+      .operand (rows_i),
+      .sum     (save_i),
+      .carry   (carry_i)
+    );
+
+    minerva_compressor_tree #(
+      .OPERANDS (STEP_ROWS),
+      .WIDTH    (TERM_BITS)
+    ) u_step_q (
+      .operand (rows_q),
+      .sum     (save_q),
+      .carry   (carry_q)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_i[tap] <= '0;
+        step_q[tap] <= '0;
+      end else if (phase[STEPS-2]) begin
+        step_i[tap] <= split_sum(save_i, carry_i);
+        step_q[tap] <= split_sum(save_q, carry_q);
+      end
     end
   end
 
@@ -162,25 +327,6 @@ module minerva_dfe
       default: return '0;
     endcase
   endfunction
-
-  function automatic logic signed [TERM_BITS-1:0] scale(logic signed [3:0] level,
-                                                        logic [3:0][TERM_BITS-1:0] multiple);
-    return level < 0 ? select(level, multiple) : -select(level, multiple);
-  endfunction
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < DFE_TAPS; index++) begin
-        step_i[index] <= '0;
-        step_q[index] <= '0;
-      end
-    end else if (phase[STEPS-2]) begin
-      for (int index = 0; index < DFE_TAPS; index++) begin
-        step_i[index] <= scale(history_i[index+1], multiple_i) + scale(history_q[index+1], multiple_q);
-        step_q[index] <= scale(history_i[index+1], multiple_q) - scale(history_q[index+1], multiple_i);
-      end
-    end
-  end
 
   // FEEDBACK SUM
   // Taps 2 to 4 are multiplied in phase STEPS-3, when the decision of the previous symbol may

@@ -148,17 +148,25 @@ module minerva_ffe_lane
   // step 0 tap with the newer error ahead of time, committed only when the next symbol is
   // known not to start a pass. The tap to update is read one cycle ahead, so the adder sees
   // registers only. No tap is written between its read and its update.
-  logic signed [TAP_BITS+14:0]    update_tap_i;    // scaled by the step size
-  logic signed [TAP_BITS+14:0]    update_tap_q;
+  logic signed [TAP_BITS-1:0]     update_tap_i;
+  logic signed [TAP_BITS-1:0]     update_tap_q;
   logic signed [TAP_BITS-1:0]     next_update_tap_i;
   logic signed [TAP_BITS-1:0]     next_update_tap_q;
-  logic signed [PRODUCT_BITS-1:0] lms_rr;          // e_i x_i
-  logic signed [PRODUCT_BITS-1:0] lms_qq;          // e_q x_q
-  logic signed [PRODUCT_BITS-1:0] lms_qr;          // e_q x_i
-  logic signed [PRODUCT_BITS-1:0] lms_rq;          // e_i x_q
+  logic signed [PRODUCT_BITS:0]   lms_i;           // e_i x_i + e_q x_q
+  logic signed [PRODUCT_BITS:0]   lms_q;           // e_q x_i - e_i x_q
+  logic [15:0]                    shift_select;
   logic                           sequence_active;
 
   assign sequence_active = start || (|phase);
+
+  // The step size only changes at a burst start, long before the first update.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_select <= '0;
+    end else begin
+      shift_select <= 16'(1) << mu_ffe;
+    end
+  end
 
   always_comb begin
     next_update_tap_i = '0;
@@ -183,32 +191,30 @@ module minerva_ffe_lane
       update_tap_i <= '0;
       update_tap_q <= '0;
     end else if (load_presets) begin
-      update_tap_i <= (TAP_BITS+15)'(preset_i[1]) <<< mu_ffe;
-      update_tap_q <= (TAP_BITS+15)'(preset_q[1]) <<< mu_ffe;
+      update_tap_i <= preset_i[1];
+      update_tap_q <= preset_q[1];
     end else begin
-      update_tap_i <= (TAP_BITS+15)'(next_update_tap_i) <<< mu_ffe;
-      update_tap_q <= (TAP_BITS+15)'(next_update_tap_q) <<< mu_ffe;
+      update_tap_i <= next_update_tap_i;
+      update_tap_q <= next_update_tap_q;
     end
   end
 
   minerva_lms_update #(
-    .SUBTRACT (1'b0)
+    .PRODUCT_BITS (PRODUCT_BITS + 1)
   ) u_update_i (
-    .tap_scaled (update_tap_i),
-    .first      (lms_rr),
-    .second     (lms_qq),
-    .shift      (mu_ffe),
-    .result     (updated_i)
+    .tap          (update_tap_i),
+    .product      (lms_i),
+    .shift_select (shift_select),
+    .result       (updated_i)
   );
 
   minerva_lms_update #(
-    .SUBTRACT (1'b1)
+    .PRODUCT_BITS (PRODUCT_BITS + 1)
   ) u_update_q (
-    .tap_scaled (update_tap_q),
-    .first      (lms_qr),
-    .second     (lms_rq),
-    .shift      (mu_ffe),
-    .result     (updated_q)
+    .tap          (update_tap_q),
+    .product      (lms_q),
+    .shift_select (shift_select),
+    .result       (updated_q)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -372,8 +378,8 @@ module minerva_ffe_lane
   // REGRESSOR
   logic signed [X_BITS-1:0] next_regressor_i;
   logic signed [X_BITS-1:0] next_regressor_q;
-  logic signed [X_BITS-1:0] regressor_i;
-  logic signed [X_BITS-1:0] regressor_q;
+  logic [DIGITS-1:0][2:0]   regressor_digits_i;
+  logic [DIGITS-1:0][2:0]   regressor_digits_q;
 
   always_comb begin
     next_regressor_i = '0;
@@ -392,19 +398,26 @@ module minerva_ffe_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      regressor_i <= '0;
-      regressor_q <= '0;
+      regressor_digits_i <= '0;
+      regressor_digits_q <= '0;
     end else if (sequence_active) begin
-      regressor_i <= next_regressor_i;
-      regressor_q <= next_regressor_q;
+      regressor_digits_i <= booth_digits(next_regressor_i);
+      regressor_digits_q <= booth_digits(next_regressor_q);
     end
   end
 
   // LMS PRODUCTS
-  // The older error's product formed in the cycle a pass start arrives would reach the step 2
-  // tap ahead of the control, so that product register is cleared instead.
-  logic signed [X_BITS-1:0] error_i;
-  logic signed [X_BITS-1:0] error_q;
+  // Both products of an axis form one Booth array on the registered regressor digits, as in
+  // the FFE. The older error's sum formed in the cycle a pass start arrives would reach the
+  // step 2 tap ahead of the control, so that register is cleared instead.
+  logic signed [X_BITS-1:0]      error_i;
+  logic signed [X_BITS-1:0]      error_q;
+  logic [ROWS-1:0][SUM_BITS-1:0] lms_rows_i;
+  logic [ROWS-1:0][SUM_BITS-1:0] lms_rows_q;
+  logic [SUM_BITS-1:0]           lms_save_i;
+  logic [SUM_BITS-1:0]           lms_save_q;
+  logic [SUM_BITS-1:0]           lms_carry_i;
+  logic [SUM_BITS-1:0]           lms_carry_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -416,22 +429,37 @@ module minerva_ffe_lane
     end
   end
 
+  assign lms_rows_i = booth_array(error_i, regressor_digits_i, error_q, regressor_digits_q, 1'b0);
+  assign lms_rows_q = booth_array(error_q, regressor_digits_i, error_i, regressor_digits_q, 1'b1);
+
+  minerva_compressor_tree #(
+    .OPERANDS (ROWS),
+    .WIDTH    (SUM_BITS)
+  ) u_lms_i (
+    .operand (lms_rows_i),
+    .sum     (lms_save_i),
+    .carry   (lms_carry_i)
+  );
+
+  minerva_compressor_tree #(
+    .OPERANDS (ROWS),
+    .WIDTH    (SUM_BITS)
+  ) u_lms_q (
+    .operand (lms_rows_q),
+    .sum     (lms_save_q),
+    .carry   (lms_carry_q)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lms_rr <= '0;
-      lms_qq <= '0;
-      lms_qr <= '0;
-      lms_rq <= '0;
+      lms_i <= '0;
+      lms_q <= '0;
     end else if (clear_products) begin
-      lms_rr <= '0;
-      lms_qq <= '0;
-      lms_qr <= '0;
-      lms_rq <= '0;
+      lms_i <= '0;
+      lms_q <= '0;
     end else if (sequence_active) begin
-      lms_rr <= error_i * regressor_i;
-      lms_qq <= error_q * regressor_q;
-      lms_qr <= error_q * regressor_i;
-      lms_rq <= error_i * regressor_q;
+      lms_i <= lms_save_i + lms_carry_i;
+      lms_q <= lms_save_q + lms_carry_q;
     end
   end
 

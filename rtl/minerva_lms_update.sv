@@ -1,49 +1,68 @@
-// One LMS tap step: the tap plus the floor of (first +/- second) / 2**shift, saturated.
+// One LMS tap step: the tap plus the floor of the product over 2**shift, saturated.
 module minerva_lms_update
   import minerva_pkg::*;
 #(
-  parameter bit SUBTRACT = 1'b0
+  parameter int PRODUCT_BITS = 2 * X_BITS + 1
 ) (
-  input  logic signed [TAP_BITS+14:0]  tap_scaled,   // tap * 2**shift
-  input  logic signed [2*X_BITS-1:0]   first,
-  input  logic signed [2*X_BITS-1:0]   second,
-  input  logic [3:0]                   shift,
-  output logic signed [TAP_BITS-1:0]   result
+  input  logic signed [TAP_BITS-1:0]     tap,
+  input  logic signed [PRODUCT_BITS-1:0] product,
+  input  logic [15:0]                    shift_select,   // one-hot step size
+  output logic signed [TAP_BITS-1:0]     result
 );
 
-  localparam int SCALED_BITS = TAP_BITS + 15;
-  localparam int TOTAL_BITS = SCALED_BITS + 1;
+  localparam int CLAMP_BITS = TAP_BITS + 1;
+  localparam int TOTAL_BITS = CLAMP_BITS + 1;
   localparam logic signed [TAP_BITS-1:0] TAP_MAX = {1'b0, {(TAP_BITS-1){1'b1}}};
   localparam logic signed [TAP_BITS-1:0] TAP_MIN = {1'b1, {(TAP_BITS-1){1'b0}}};
 
-  // The tap arrives scaled up by the step size, so one sum and one shift give the floor
-  // exactly. Overflow is found on the sum before the shift, in parallel with it.
-  logic signed [TOTAL_BITS-1:0] total;
-  logic signed [TOTAL_BITS-1:0] shifted;
-  logic [TOTAL_BITS-1:0]        limit_mask;
-  logic                         overflow;
+  // The tap is an integer, so shifting the product alone gives the same floor as shifting
+  // tap * 2**shift plus the product. The shift is an AND-OR of constant shifts.
+  logic signed [PRODUCT_BITS-1:0] shifted;
+  logic signed [PRODUCT_BITS-1:0] candidate;
+  logic signed [PRODUCT_BITS-1:0] upper;
+  logic                           too_large;
 
-  if (SUBTRACT) begin : g_subtract
-    assign total = TOTAL_BITS'(tap_scaled) + TOTAL_BITS'(first) - TOTAL_BITS'(second);
-  end else begin : g_add
-    assign total = TOTAL_BITS'(tap_scaled) + TOTAL_BITS'(first) + TOTAL_BITS'(second);
-  end
-
-  assign shifted = total >>> shift;
-
-  // SATURATION
-  // The shifted sum fits when bits TAP_BITS-1+shift and up of the sum equal its sign.
   always_comb begin
-    for (int index = 0; index < TOTAL_BITS; index++) begin
-      limit_mask[index] = index >= TAP_BITS - 1 + int'(shift);
+    shifted = '0;
+    for (int amount = 0; amount < 16; amount++) begin
+      candidate = product >>> amount;
+      shifted |= candidate & {PRODUCT_BITS{shift_select[amount]}};
     end
   end
 
-  assign overflow = |((total ^ {TOTAL_BITS{total[TOTAL_BITS-1]}}) & limit_mask);
+  // CLAMP
+  // A shifted product beyond twice the tap range saturates the tap either way, so it is
+  // clamped to CLAMP_BITS, which keeps the adder short. The test reads the product bits.
+  logic signed [CLAMP_BITS-1:0] clamped;
+
+  always_comb begin
+    too_large = 1'b0;
+    for (int amount = 0; amount < 16; amount++) begin
+      upper = product >>> (CLAMP_BITS - 1 + amount);
+      too_large |= shift_select[amount] && !((&upper) || !(|upper));
+    end
+  end
+
+  always_comb begin
+    if (!too_large) begin
+      clamped = shifted[CLAMP_BITS-1:0];
+    end else if (product[PRODUCT_BITS-1]) begin
+      clamped = {1'b1, {(CLAMP_BITS-1){1'b0}}};
+    end else begin
+      clamped = {1'b0, {(CLAMP_BITS-1){1'b1}}};
+    end
+  end
+
+  // SATURATION
+  logic signed [TOTAL_BITS-1:0] total;
+  logic                         overflow;
+
+  assign total = TOTAL_BITS'(tap) + TOTAL_BITS'(clamped);
+  assign overflow = total[TOTAL_BITS-1] != total[TOTAL_BITS-2] || total[TOTAL_BITS-2] != total[TAP_BITS-1];
 
   always_comb begin
     if (!overflow) begin
-      result = shifted[TAP_BITS-1:0];
+      result = total[TAP_BITS-1:0];
     end else if (total[TOTAL_BITS-1]) begin
       result = TAP_MIN;
     end else begin
