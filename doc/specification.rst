@@ -729,7 +729,7 @@ and decode with many errors on purpose.
      - 0.1
      - 6
      - 0
-     - mu_dfe 6 and presets near the limit, so DFE taps saturate
+     - mu_dfe 6 and presets near the limit, so DFE tap 1 saturates on both axes
    * - pass_restart
      - 16-QAM
      - 60
@@ -771,7 +771,7 @@ and decode with many errors on purpose.
 
 config_mid sets FFE tap 0 to (0x0800, -0x0400), FFE tap 1 to (0x0100, 0x0080) and DFE tap 1 to
 (-0x0200, 0x0100) as presets (real, imaginary). dfe_limit sets FFE tap 0 to (0x2000, 0), FFE tap 2 to
-(0, 0x7FFF) and DFE tap 1 to (0, 0x7FFF). pass_restart sets FFE taps 0 to 2 to (0x1000, 0x0800),
+(0, 0x7FFF) and DFE tap 1 to (0x7FFF, 0). pass_restart sets FFE taps 0 to 2 to (0x1000, 0x0800),
 (0x0400, -0x0200) and (-0x0200, 0x0300).
 
 Model traces

@@ -27,7 +27,7 @@ CASES = {
     "qam16_long": (model.MOD_16QAM, 500, "other", 40e3, 0.25, 15, -3.0, 109, 0, {}),
     "dfe_limit": (model.MOD_64QAM, 80, "mild", -12e3, 0.1, 6, 0.0, 110, 0,
                   {"mu_dfe": 6, "ffe_preset": {0: (0x2000, 0), 2: (0, 0x7FFF)},
-                   "dfe_preset": {1: (0, 0x7FFF)}}),
+                   "dfe_preset": {1: (0x7FFF, 0)}}),
     "pass_restart": (model.MOD_16QAM, 60, "other", 18e3, -0.1, 8, 0.0, 111, 0,
                      {"train_length": 12, "train_passes": 2, "mu_ffe": 8, "llr_scale": 11,
                       "ffe_preset": {0: (0x1000, 0x0800), 1: (0x0400, -0x0200), 2: (-0x0200, 0x0300)}}),
