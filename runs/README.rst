@@ -8,6 +8,7 @@ derates. Hold is at fast_1p32V_m40C after the repair of the place stage, where
 that stage repaired it (runs B and C).
 Area is the placed standard-cell and macro area that the placer reports.
 No run has reached detailed routing, so there is no DRC count yet.
+Run F is the only one past placement.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +58,25 @@ No run has reached detailed routing, so there is no DRC count yet.
      - 0
      - not run
      - 1,418,816
+   * - E
+     - 9b37837
+     - placement of ``make ci`` on a clean clone (8 threads)
+     - -1.86
+     - -197.5
+     - not judged (ideal clocks)
+     - not run
+     - not run
+     - 1,400,703
+
+   * - F
+     - 65498b7
+     - stock clock tree and repair after it (6 threads)
+     - -0.89
+     - -219.8
+     - +0.050
+     - not run
+     - not run
+     - not read
 
 Records:
 
@@ -65,5 +85,7 @@ Records:
 - ``place_b.rst``: unrepaired against repaired placed timing.
 - ``place_c.rst``: Booth multipliers and timing repair in the place stage.
 - ``place_d.rst``: fused lane products and repair without rebuffering.
+- ``place_e.rst``: DFE update stage and fused LMS products.
+- ``cts_f.rst``: a first look at the stock clock tree on run D's placement.
 
 ``minerva_dem_place.png`` is the placed layout of run D (``make picture``).
