@@ -1,5 +1,3 @@
-# Minerva-DEM block build: RTL checks, flow stages, sign-off and hand-off views.
-
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := ci
