@@ -3,8 +3,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
-# The flow's RC rules have one model, so both corners read the same extracted network.
-read_spef $::env(RESULTS_DIR)/5_2_route.spef
+# Each corner reads the extracted network at the sign-off's capacitance scale.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
+}
 
 puts "ECO before repair"
 report_worst_slack -max -digits 3

@@ -5,6 +5,7 @@
 SIGNOFF_BUILD ?= $(BUILD)/checks/signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff/minerva_dem
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan_shift reset_four_state clock_check idle_power outline views
 
 # step NAME, COMMAND
@@ -18,7 +19,7 @@ signoff-steps:
 	@rm -rf $(SIGNOFF_BUILD)
 	@mkdir -p $(SIGNOFF_BUILD)
 	$(call step,flow,$(MAKE) --no-print-directory final)
-	$(call step,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT))
+	$(call step,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS))
 	$(call step,scan_shift,$(PYTHON) scripts/scan_shift --odb $(FINAL_ODB) --chains $(SCAN_CHAIN_LIST) \
 	  --build $(SIGNOFF_BUILD)/scan_shift)
 	$(call step,reset_four_state,$(PYTHON) scripts/reset_four_state --build $(SIGNOFF_BUILD)/reset_four_state)
