@@ -45,7 +45,26 @@ foreach net [[ord::get_db_block] getNets] {
 # REPAIR
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_rebalance.tcl]
-repair_design -verbose
+
+# Antenna diodes of the router take a ninth load on some nets, whose fanout repair then hangs most of the
+# loads on one sg13g2_buf_1. The kit's slew limit of 2.5 ns passes such a buffer on a 300 fF net (1.9 ns of
+# slew, 1.5 ns of delay, run S), so the repair aims at 0.75 ns and 240 fF instead. Nets into dont_touch
+# cells (gates, trunk and root cells) are held, because no buffer can go in front of those pins.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+}
+repair_design -slew_margin 70 -cap_margin 20 -verbose
+foreach net $held {
+  $net setDoNotTouch 0
+}
 repair_timing -setup -sequence "unbuffer,sizeup,swap,clone" -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
