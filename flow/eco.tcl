@@ -48,8 +48,10 @@ source [file join [file dirname [info script]] clock_rebalance.tcl]
 
 # Antenna diodes of the router take a ninth load on some nets, whose fanout repair then hangs most of the
 # loads on one sg13g2_buf_1. The kit's slew limit of 2.5 ns passes such a buffer on a 300 fF net (1.9 ns of
-# slew, 1.5 ns of delay, run S), so the repair aims at 0.75 ns and 240 fF instead. Nets into dont_touch
-# cells (gates, trunk and root cells) are held, because no buffer can go in front of those pins.
+# slew, 1.5 ns of delay, run S), so the repair aims at 1.25 ns and 240 fF instead. Aimed at 0.75 ns, it
+# changed 1,100 nets, and detailed routing of the ECO stalled at about 700 shorts on Metal4 and Metal5
+# (run V). Nets into dont_touch cells (gates, trunk and root cells) are held, because no buffer can go in
+# front of those pins.
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isDoNotTouch]} continue
@@ -61,7 +63,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-repair_design -slew_margin 70 -cap_margin 20 -verbose
+repair_design -slew_margin 50 -cap_margin 20 -verbose
 foreach net $held {
   $net setDoNotTouch 0
 }
