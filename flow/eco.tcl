@@ -67,6 +67,16 @@ repair_design -slew_margin 50 -cap_margin 20 -verbose
 foreach net $held {
   $net setDoNotTouch 0
 }
+
+# A fanout buffer of this repair takes loads spread over the whole net, whose wires do not exist yet, so it
+# is placed as an sg13g2_buf_8. Sized by the estimate, it stayed an sg13g2_buf_1 on 359 fF (run V3).
+set fanout_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $before [$inst getName]] || ![string match fanout* [$inst getName]]} continue
+  replace_cell [$inst getName] sg13g2_buf_8
+  incr fanout_buffers
+}
+utl::info FLW 950 "ECO: $fanout_buffers fanout buffers of the design repair set to sg13g2_buf_8"
 repair_timing -setup -sequence "unbuffer,sizeup,swap,clone" -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
