@@ -1,17 +1,23 @@
 # ROUTED DATABASE
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set stage $::env(ECO_FROM)
+load_design $stage.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # Each corner reads the extracted network at the sign-off's capacitance scale.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_$corner.spef
 }
 
 puts "ECO before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# The second round starts from a filled database.
+if {[llength [get_cells -quiet -filter "ref_name =~ sg13g2_fill_*"]]} {
+  remove_fillers
+}
 
 # SNAPSHOT
 # Placement and master of every instance, so that the nets of new, moved and resized cells can be
@@ -44,7 +50,9 @@ foreach net [[ord::get_db_block] getNets] {
 
 # REPAIR
 global_route -start_incremental
-source [file join [file dirname [info script]] clock_rebalance.tcl]
+if {$::env(ECO_REBALANCE)} {
+  source [file join [file dirname [info script]] clock_rebalance.tcl]
+}
 
 # Antenna diodes of the router take a ninth load on some nets, whose fanout repair then hangs most of the
 # loads on one sg13g2_buf_1. The kit's slew limit of 2.5 ns passes such a buffer on a 300 fF net (1.9 ns of
@@ -77,6 +85,39 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr fanout_buffers
 }
 utl::info FLW 950 "ECO: $fanout_buffers fanout buffers of the design repair set to sg13g2_buf_8"
+
+# WEAK DRIVERS ON LONG WIRES
+# Some single-load nets of cells that have no larger size (sg13g2_o21ai_1) run round an SRAM, and the design
+# repair leaves them at up to 3.2 ns of slew (run W). Each net still over 1.25 ns gets an sg13g2_buf_8 at its
+# driver. The limit is set in this session only.
+set_max_transition 1.25 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set weak_nets [dict create]
+foreach line [split $slew_report "\n"] {
+  if {![string match "*VIOLATED*" $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set name [get_full_name $net]
+  set db_net [[ord::get_db_block] findNet $name]
+  if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} continue
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  set driver [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $drivers]]]
+  if {$driver eq "NULL" || [string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  dict set weak_nets $name [$driver getLocation]
+}
+set weak_buffers 0
+dict for {name location} $weak_nets {
+  lassign $location x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name weak_driver_buffer_$weak_buffers -net_name weak_driver_net_$weak_buffers
+  incr weak_buffers
+}
+utl::info FLW 951 "ECO: $weak_buffers nets over 1.25 ns of slew buffered at their drivers"
 repair_timing -setup -sequence "unbuffer,sizeup,swap,clone" -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -133,7 +174,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_TO)_drc.rpt -verbose 1
 
 # ANTENNAS
 # The rerouted nets broke the antenna rule on four nets of run J (ratios up to 568), so each round of
@@ -141,10 +182,10 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 5} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_TO)_drc.rpt -verbose 1
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_TO)_antennas.log
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -156,4 +197,4 @@ puts "ECO after repair, estimated"
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb

@@ -105,11 +105,17 @@ $(ROUTED_ODB): $(FLOW_STAMPS)/route.hash | $(CTS_ODB)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(@:.odb=.sdc)
 
 # The ECO reads the routed database, repairs timing on extracted parasitics, routes the changed
-# nets, adds the filler cells and writes the flow's 5_route database.
+# nets, adds the filler cells and writes the flow's 5_route database. It runs twice, the second time on a
+# fresh extraction of the first round's result and without the clock re-balance, because the rerouted nets
+# come out slower than the estimates that the first round repaired against (run V).
 eco: $(ECO_ODB)
 $(ECO_ODB): $(FLOW_STAMPS)/eco.hash | $(ROUTED_ODB)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_FROM=5_2_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FROM=5_2_route ECO_TO=5_3_eco \
+	  ECO_REBALANCE=1
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract ECO_FROM=5_3_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_FROM=5_3_eco ECO_TO=5_route \
+	  ECO_REBALANCE=0
 	$(ORFS) do-5_route.sdc
 	$(call keep_stage,5_route,$@)
 

@@ -94,6 +94,22 @@ Trials
      - -0.445
      - -8.1
      - 8, 1
+   * - V5
+     - V4's result extracted again
+     - second round of V4's ECO, without the re-balance
+     - 17 resized, 8 buffers
+     - clean
+     - -0.418
+     - -5.8
+     - 8, 5
+   * - V6
+     - V5's result extracted again
+     - third round, nets still over 1.25 ns buffered at their drivers
+     - 53 nets buffered with sg13g2_buf_8
+     - clean
+     - -0.212
+     - -4.1
+     - 0, 5
 
 In V1 the setup repair ended at -0.391 ns with three endpoints left, all at ``u_east_port.llr_data``, but
 the rerouted nets came out slower than their estimates, and after extraction 150 endpoints failed in 38
@@ -107,6 +123,13 @@ lower slew aim cleared most electrical misses. In V4 the path from ``burst_start
 path is a CORDIC step of the acquisition (``u_acquire.step_down`` to ``cordic_y``, -0.445 ns), which the
 ECO's repair had met on its estimates. Hold reads -0.107 ns after the reroute, against
 -0.032 ns in V1.
+
+The second round (V5) brought hold back to +0.017 ns and gained little on setup, because its worst path,
+``llr_ready`` to the east port, runs through an sg13g2_o21ai_1 on a wire round an LLR-buffer SRAM (185 fF,
+1.76 ns of slew) that no repair of the ECO touched. The third round (V6) put an sg13g2_buf_8 at the driver of
+each of the 53 nets still over 1.25 ns, which cleared every slew miss, left hold at +0.054 ns and setup at
+-0.212 ns. Rounds two and three are one round of the ECO as committed, which buffers the weak drivers
+in both rounds, so the committed ECO was not run as such.
 
 V2 changed 7,271 nets. Its incremental global route ended with congestion, and detailed routing held
 between 600 and 950 violations, shorts and spacing on Metal4, Via4 and Metal5, from its 11th to its 28th
