@@ -95,9 +95,9 @@ First review
      - A scripted step pads each shorter regional tree at its root to the
        longest, within a split of 0.10 ns between gates, 0.20 ns between
        trees, 0.15 ns within a tree and 0.15 ns of SRAM lead.
-     - ``scripts/clock_check`` on the routed layout of run S (``runs/route_q.rst``): gate outputs within
-       0.034 ns, 0.440 ns of skew and 2.580 ns of insertion at the slow corner. Within a tree the late
-       arrivals spread by up to 0.36 ns, over the 0.15 ns of the split.
+     - ``scripts/clock_check`` on the routed layout of run W (``runs/release_w.rst``): gate outputs within
+       0.036 ns, 0.372 ns of skew and 2.556 ns of insertion at the slow corner. Within a tree the late
+       arrivals spread by up to 0.30 ns (symbol buffer), over the 0.15 ns of the split.
    * - R10
      - The equalizer band started at 56% while the east side was nearly
        empty.
@@ -182,57 +182,58 @@ first whole sign-off. Each finding below has its failing case from that run.
      - high
      - Regional trees of our own with four buffer stages to every flop, the long clock nets at twice the
        width and spacing, and a re-balance of every tree on the routed parasitics at the head of the ECO.
-     - ``scripts/clock_check``, run S: 2.580 ns and 0.440 ns at the slow corner
+     - ``scripts/clock_check``, run W: 2.556 ns and 0.372 ns at the slow corner
    * - L2
      - Setup misses by 1.149 ns at the slow corner (587 endpoints), from the slicer to the lanes' error
        copies under 0.93 ns of clock skew.
      - high
-     - The clock fixes of L1. What is left is timed again and repaired in the ECO.
-     - ``signoff`` slack, runs R and S: the miss is down to paths through the design repair's buffer
-       chains on high-fanout control nets, so the finding stays *open*
+     - The clock fixes of L1. The timing-driven placement keeps its buffers from its second round only,
+       and the ECO repairs on the sign-off's parasitics, with its fanout buffers set to sg13g2_buf_8.
+     - ``signoff`` slack, run W: -0.643 ns through the ECO's sg13g2_buf_1 fanout buffers; run X, with
+       them set to sg13g2_buf_8: -0.166 ns, 56 endpoints. The finding stays *open*
    * - L3
      - In shift, the clk_ring flops clock about 2 ns ahead of the register bank's synchronizers, so hold
        misses by 1.266 ns and port skew on scan_clk is 1.741 ns against 1.2 ns.
      - high
      - The clk_ring tree is padded to the regional trees' arrival at the clock-tree stage and again in the
        ECO.
-     - ``signoff`` slack and clocks, runs Q, R and S
+     - ``signoff`` slack and clocks, runs Q, R, S and W
    * - L4
      - The symbol-buffer SRAM inputs slew up to 1.89 ns (limit 0.595 ns) and their outputs drive up to
        228 fF (limit 64 fF), because the capture registers and input drivers sat up to 880 um away.
      - high
      - ``flow/sram_pins.tcl`` moves each capture register and single-load driver in front of its pin, and
        buffers shared drivers at the pin, right after global placement and before the chains are stitched.
-     - ``signoff`` electrical, runs R and S (no SRAM pin over its limits); placed run O
+     - ``signoff`` electrical, runs R, S and W (no SRAM pin over its limits); placed run O
    * - L5
      - LVS finds one short between two nets of the equalizer, at two Via1 cuts 0.22 um apart that the
        extraction merges into one contact.
      - high
      - The detailed router keeps cuts of different nets 0.23 um apart on Via1 to Via4.
-     - ``signoff`` lvs, runs Q and S (clean)
+     - ``signoff`` lvs, runs Q, S and W (clean)
    * - L6
      - Ten nets break the antenna ratio after the ECO reroutes them.
      - medium
      - The ECO repeats antenna repair and detailed routing until the check is clean, up to five rounds.
-     - ``signoff`` antenna, runs Q, R and S
+     - ``signoff`` antenna, runs Q, R, S and W
    * - L7
      - Yosys stops on the final netlist, where a scan-enable tap net and its buffer share a name, so the
        gate-level bench, equivalence, crossings, power and IR never ran. The clock-pad cells' supply pins
        are left open.
      - high
      - The tap nets are named apart, and the trunk and pad cells are connected to the supplies when placed.
-     - ``signoff`` gatesim, equiv, rtl, structure, crossings, power, ir and grid, runs Q, R and S
+     - ``signoff`` gatesim, equiv, rtl, structure, crossings, power, ir and grid, runs Q, R, S and W
    * - L8
      - ``runs/signoff.csv`` is never written, so the record check cannot hold later runs.
      - low
-     - None yet. ``make signoff`` runs the command without ``--record``.
-     - *open*
+     - ``make signoff`` passes ``SIGNOFF_FLAGS`` to the command, and the release run used ``--record``.
+     - ``runs/signoff.csv`` from run W
    * - L9
      - Hold is repaired with a margin of 0.12 ns at the clock-tree stage, because the register that the port
        budgets count from depends on the corners loaded.
      - low
      - None at the clock-tree stage. The ECO repairs hold at the flow's 0.05 ns on the re-balanced trees.
-     - *open*
+     - *open*: run W misses hold by 9 and 24 ps from ``scan_in[0]`` at the fast corner
    * - L10
      - One register drives the enables of three gates, and the register bank's gate is driven through an
        inverter.

@@ -340,9 +340,9 @@ whose database is released.
 Open items
 ----------
 
-The block is not signed off. Setup misses by 0.673 ns at the slow corner, and 85 pins break the slew limit
-and 13 the capacitance limit, on long control nets of the design repair (run S). DRC was not run on run S's
-layout. ``make views`` built and read back every view on the final database of run S (53 checks passed),
-and the boundary-slack table of section Read-back comes from run N's routed database. The README and
-``signoff/pending`` list the misses with their causes.
-
+The block is not signed off. In the release run W (432a059) setup misses by 0.643 ns at the slow corner,
+hold by 9 and 24 ps at one scan input at the fast corner, and 20 pins break the slew limit on ten nets that
+run round an SRAM. The idle-listen power script could not run on that layout. ``make views`` built and read
+back every view on the final database of run W (53 checks passed). The tables of insertion delays above
+and the boundary slacks of section Read-back come from runs S and N and were not measured again on run W.
+The README and ``signoff/pending`` list the misses with their causes.

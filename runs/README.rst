@@ -193,6 +193,42 @@ cell area and utilization that ``signoff`` reads from the final database.
      - 0
      - DRC not run, LVS clean
      - not read
+   * - U
+     - 4528274, run R's floorplan
+     - placement with the timing-driven repair kept from its second round, tree and global route (6 threads)
+     - -0.898 at global route
+     - -40.0 at global route
+     - not read
+     - 0
+     - not run
+     - not read
+   * - V
+     - 2c90677 to 4688544, run S's routed database
+     - ECO trials on the sign-off's parasitics, extracted and timed as the sign-off does (4 threads)
+     - -0.445 (V4)
+     - -8.1 (V4)
+     - -0.107 (V4)
+     - not read
+     - router clean except V2
+     - not read
+   * - W
+     - 432a059, clean clone, empty build
+     - release run, ``make signoff`` with ``--record`` (10 threads, 8 sign-off jobs)
+     - -0.643 signed off
+     - -18.8 signed off
+     - -0.024 (scan input, fast corner)
+     - 0
+     - 0, LVS clean
+     - not read
+   * - X
+     - 4688544, run W's databases through detailed routing
+     - ECO with the fanout buffers as sg13g2_buf_8, GDS and the whole sign-off (4 threads, 4 jobs)
+     - -0.166 signed off
+     - -3.0 signed off
+     - -0.004 (SRAM address, fast corner)
+     - 0
+     - not finished, LVS clean
+     - not read
 
 Records:
 
@@ -215,7 +251,10 @@ Records:
   databases.
 - ``route_q.rst``: runs Q, R and S, the trees of our own, the SRAM pin cells and the wide clock nets
   through sign-off.
+- ``place_u.rst``: run U, the fanout trees of the timing-driven placement.
+- ``eco_v.rst``: run V, the ECO on the sign-off's parasitics and its design repair.
+- ``release_w.rst``: run W, the release run of 1.0, and run X, the ECO of 4688544 on its databases.
 
-``minerva_dem_place.png`` is the placed layout of run R (``make picture``), and
+``minerva_dem_place.png`` is the placed layout of run W (``make picture``), and
 ``minerva_dem_final.png`` its final layout (``make picture PICTURE_STAGE=final``), with the cells coloured by
 unit and the trunk, gates and taps marked.
