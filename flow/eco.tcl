@@ -121,6 +121,48 @@ utl::info FLW 951 "ECO: $weak_buffers nets over 1.25 ns of slew buffered at thei
 repair_timing -setup -sequence "unbuffer,sizeup,swap,clone" -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# SCAN INPUTS
+# The ECO times the functional mode only. In the shift mode the first flops of the chains see their clock
+# 15 ps later against the port budget's reference (run W: hold -0.009 ns in func and -0.024 ns in shift, fast
+# corner, scan_in[0] to u_symbol_buffer.bank_data[3][0]/SCD), so each data pin that a scan input reaches gets a
+# delay cell in front of it while its functional hold slack is under the flow's margin plus 0.05 ns. The scan
+# inputs have half a clk_core period of setup budget, so the cell costs no setup that matters.
+set scan_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}]
+proc scan_input_loads {net} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend loads {*}[scan_input_loads [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    } elseif {![string match sg13g2_antenna* $master]} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+set scan_delays 0
+set scan_pins {}
+foreach port [get_ports {scan_in[*]}] {
+  set port_net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  lappend scan_pins {*}[scan_input_loads [get_nets [$port_net getName]]]
+}
+foreach pin $scan_pins {
+  set slack [get_property $pin slack_min]
+  if {![string is double -strict $slack]} {
+    utl::error FLW 952 "ECO: no hold slack for [get_full_name $pin] ('$slack')"
+  }
+  if {$slack >= $scan_hold_margin} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name scan_hold_buffer -net_name scan_hold_net]
+  utl::info FLW 953 "ECO: [get_full_name $pin] hold slack [format %.3f $slack] ns, delay cell [get_full_name $buffer]"
+  incr scan_delays
+}
+utl::info FLW 954 "ECO: $scan_delays scan-input data pins under [format %.3f $scan_hold_margin] ns of hold slack given a delay cell"
+
 # Cells that kept their place and master are locked while the new ones are legalised. Left free, the
 # legaliser made room for the re-balance pads by moving about 5,000 neighbours, whose 13,700 nets then had to be
 # routed again (trial on the routed database of run N).
