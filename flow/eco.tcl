@@ -220,10 +220,12 @@ detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_TO)_drc.rpt -verbose 1
 
 # ANTENNAS
 # The rerouted nets broke the antenna rule on four nets of run J (ratios up to 568), so each round of
-# repair is routed again until the check is clean.
+# repair is routed again until the check is clean. The diodes' incremental global route allows congestion, as
+# the ECO's own does: without it, the router flagged the guides as congested after 75 diodes on 35 nets and
+# detailed routing stopped with DRT-0352 (run Z).
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 5} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_TO)_drc.rpt -verbose 1
   incr antenna_rounds
 }
