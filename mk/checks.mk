@@ -24,8 +24,10 @@ trees_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
 .PHONY: clock-trees
 clock-trees:
 	@mkdir -p $(CHECKS_BUILD)/clock_trees
-	$(foreach corner,$(TREES_CORNERS),TREES_CORNER=$(corner) TREES_LIBERTY="$(call trees_liberty,$(corner))" \
-	  TREES_ODB=$(FINAL_ODB) TREES_SPEF=$(BUILD)/signoff/minerva_dem/parasitics/$(corner).spef \
-	  TREES_SDC=constraints/minerva_dem_func.sdc TREES_REPORT=$(CHECKS_BUILD)/clock_trees/$(corner).txt \
-	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_trees.tcl > $(CHECKS_BUILD)/clock_trees/$(corner).log;)
+	$(foreach mode,func shift,$(foreach corner,$(TREES_CORNERS),TREES_CORNER=$(corner) \
+	  TREES_LIBERTY="$(call trees_liberty,$(corner))" TREES_ODB=$(FINAL_ODB) \
+	  TREES_SPEF=$(BUILD)/signoff/minerva_dem/parasitics/$(corner).spef TREES_SDC=constraints/minerva_dem_$(mode).sdc \
+	  TREES_REPORT=$(CHECKS_BUILD)/clock_trees/$(mode)_$(corner).txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_trees.tcl > $(CHECKS_BUILD)/clock_trees/$(mode)_$(corner).log \
+	  || exit 1;))
 	cat $(CHECKS_BUILD)/clock_trees/*.txt

@@ -23,7 +23,7 @@ proc slew {name} {
 # TRUNK
 set block [ord::get_db_block]
 set report [open $::env(TREES_REPORT) w]
-puts $report "corner $::env(TREES_CORNER)"
+puts $report "corner $::env(TREES_CORNER) [file rootname [file tail $::env(TREES_SDC)]]"
 foreach name {clock_trunk_input/A clock_trunk_input/X u_clock_control.u_core_mux.u_mux/X clock_trunk_root/X \
   clock_trunk_arm_west/X clock_trunk_arm_east/X} {
   puts $report "point $name [late $name] [slew $name]"
@@ -71,5 +71,32 @@ foreach name $gates {
   }
   puts $report [format "sinks %s %d %.3f %.3f %.3f" $name [llength $sinks] [tcl::mathfunc::min {*}$sinks] \
     [tcl::mathfunc::max {*}$sinks] $slowest]
+}
+close $report
+
+# CLOCKS
+# Earliest and latest late arrival at the flops of each clock of the mode, with the SRAMs that the clock
+# reaches, for the integration notes. A pin counts for the clock whose edge it sees.
+set report [open $::env(TREES_REPORT) a]
+set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set macros 0
+  foreach sram $srams {
+    set pin [get_pins [get_full_name $sram]/A_CLK]
+    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $name] < 0} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+    incr macros
+  }
+  if {![llength $arrivals]} {
+    puts $report "clock $name 0"
+    continue
+  }
+  puts $report [format "clock %s %d %d %.3f %.3f" $name [llength $arrivals] $macros \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 close $report
