@@ -118,6 +118,35 @@ dict for {name location} $weak_nets {
   incr weak_buffers
 }
 utl::info FLW 951 "ECO: $weak_buffers nets over 1.25 ns of slew buffered at their drivers"
+
+# WEAK DRIVERS ON FAILING PATHS
+# A cell of the smallest size with no larger master can sit on a failing path under 1.25 ns of slew: run Y's
+# worst path lost 0.67 ns at an sg13g2_a221oi_1 on 46 fF (0.97 ns of slew), which no step above touched. Each
+# driver on a failing setup path whose output slews over 0.6 ns, other than a buffer, an inverter or a flop,
+# gets an sg13g2_buf_4 at its output. As a third round on run Y's database this took setup from -0.142 to
+# -0.112 ns (TNS -2.57 to -0.68 ns) with three buffers (trial Y4).
+set path_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^sg13g2_(buf|inv|dlygate|.*df|dl)} $master] || [string match RM_* $master]} continue
+    if {[get_property $pin slew_max] < 0.6} continue
+    set name [get_full_name [get_nets -of_objects $pin]]
+    set db_net [[ord::get_db_block] findNet $name]
+    if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net isSpecial]} continue
+    dict set path_nets $name [[sta::sta_to_db_inst $cell] getLocation]
+  }
+}
+set path_buffers 0
+dict for {name location} $path_nets {
+  lassign $location x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $name -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name path_driver_buffer -net_name path_driver_net
+  incr path_buffers
+}
+utl::info FLW 957 "ECO: $path_buffers drivers over 0.6 ns of slew on failing setup paths buffered"
 repair_timing -setup -sequence "unbuffer,sizeup,swap,clone" -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -175,6 +204,32 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend locked $inst
 }
 detailed_placement
+
+# RESIZED CELLS MOVED AWAY
+# The setup repair sized SRAM capture registers in front of their pins up to sg13g2_sdfrbpq_2, for which the
+# full rows there had no room, and the legaliser moved 30 of them by up to 215 um, so the SRAM outputs drove
+# up to 343 fF against 64 fF and three of their clock pins slewed 274 ps (run Z). A resized cell that moved
+# more than 10 um gets its former master and place back, and is legalised again with the rest still locked.
+set restored 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] master x y orient
+  if {$master eq [[$inst getMaster] getName]} continue
+  lassign [$inst getLocation] new_x new_y
+  set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+  if {$moved <= 10.0} continue
+  utl::info FLW 955 "ECO: [$inst getName] moved [format %.1f $moved] um as [[$inst getMaster] getName], set back to $master"
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  incr restored
+}
+if {$restored} {
+  detailed_placement
+}
+utl::info FLW 956 "ECO: $restored resized cells that the legaliser moved more than 10 um set back"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
