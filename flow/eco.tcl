@@ -86,6 +86,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 950 "ECO: $fanout_buffers fanout buffers of the design repair set to sg13g2_buf_8"
 
+# CLOCK PORT BUFFERS
+# scan_clk enters through the buffer that the flow's input buffering gives every input. In run Z it stayed an
+# sg13g2_buf_1 on the wire to the core mux, 315 fF against the 300 fF limit with 1.98 ns of slew at the slow
+# corner, and the design repair holds that net, because the mux is dont_touch. A buffer of sizes 1 to 4 that a
+# clock port drives, outside the trunk, is set to sg13g2_buf_8.
+set port_buffers 0
+foreach port {clk_core clk_ring scan_clk} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 958 "ECO: no net on the clock port $port"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] || ![regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} continue
+    utl::info FLW 959 "ECO: [$inst getName] on $port set from [[$inst getMaster] getName] to sg13g2_buf_8"
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr port_buffers
+  }
+}
+
 # WEAK DRIVERS ON LONG WIRES
 # Some single-load nets of cells that have no larger size (sg13g2_o21ai_1) run round an SRAM, and the design
 # repair leaves them at up to 3.2 ns of slew (run W). Each net still over 1.25 ns gets an sg13g2_buf_8 at its
