@@ -5,7 +5,7 @@ clk_core enters at the middle of the north edge, passes an input buffer and drop
 where the scan mux ``u_core_mux`` selects it in the functional mode. From the mux a root buffer drives an H
 trunk along the core's centre line, with one arm buffer at a quarter of the core width on each side. Each arm
 buffer drives the regional gates of two taps, at W/8 and 3W/8 in the west and 5W/8 and 7W/8 in the east. Every
-gate drives one root buffer beside it, and below that root buffer we build the regional tree ourselves, with
+gate drives one root buffer beside it, and below that root buffer the flow builds the regional tree with its own script, with
 four buffer stages to every flop. The trees are padded at their roots to the latest one at the clock-tree
 stage, and padded again branch by branch on the routed layout before the timing ECO. clk_ring has its own mux
 and a tree from the stock tree builder, padded to the same arrival as the regional trees for the shift mode.
@@ -139,7 +139,7 @@ The placement does not follow the regions of the Floorplan note (section Regions
 in bands inside the equalizer's area, the demapper south of the middle, and the flops of the two equalizer
 gates are mixed across most of the core width. Each regional tree therefore spans from 600 um (the LLR buffer)
 to the whole core (the east always-on tree, with the burst control near x = 650 um and the east port at the
-east edge). We did not fence the units, because the flops follow the datapath wiring, and the trees are built
+east edge). The units are not fenced, because the flops follow the datapath wiring, and the trees are built
 for the placement as it is.
 
 Regional trees
@@ -192,12 +192,14 @@ latest flop, and 0.15 ns of reserve, 2.70 ns in all. The skew limit of 0.6 ns ov
 is split as in finding R9 of the design review: 0.10 ns between gate outputs, 0.20 ns between trees, 0.15 ns
 within a tree and up to 0.15 ns of SRAM lead.
 
-The figures below are late arrivals of the rising edge on the routed layout of run S, with the sign-off's
-extracted parasitics, the SDC's 5% derates and the port's driving cell, one corner per session
-(``make clock-trees``). ``scripts/clock_check`` reads the latest flop 0.04 ns later at the slow corner (2.580 ns),
-from the same layout.
+The figures below are late arrivals of the rising edge on the routed layout of run Z, the release run of
+1.1, with the sign-off's extracted parasitics, the SDC's 5% derates and the port's driving cell, one corner
+per session (``make clock-trees``). ``scripts/clock_check`` reads the latest flop 0.04 ns later at the slow corner
+(2.838 ns), from the same layout. The latest sinks of run Z are capture registers of the symbol buffer that
+the ECO's setup repair sized up and the legaliser moved up to 215 um from their SRAM pins, so that their
+clock wires run after them (``runs/release_z.rst``).
 
-.. list-table:: Arrivals against the budget, run S (ns)
+.. list-table:: Arrivals against the budget, run Z (ns)
    :header-rows: 1
 
    * - Point
@@ -206,30 +208,30 @@ from the same layout.
      - Fast
    * - clk_core at the input buffer
      -
-     - 0.025
+     - 0.024
      - 0.012
    * - root mux output
      - 0.50
-     - 0.422
-     - 0.183
+     - 0.421
+     - 0.182
    * - root buffer output
      -
-     - 0.641
-     - 0.265
+     - 0.645
+     - 0.266
    * - arm buffer outputs
      -
-     - 0.842, 0.839
+     - 0.847, 0.842
      - 0.355, 0.353
    * - gate outputs (all nine)
      - 1.15
-     - 1.076 to 1.111
-     - 0.458 to 0.473
+     - 1.079 to 1.112
+     - 0.458 to 0.471
    * - flops and SRAMs, latest
      - 2.70 (2.55 and a reserve of 0.15)
-     - 2.540
-     - 1.172
+     - 2.800
+     - 1.328
 
-.. list-table:: Regional trees in run S, late arrival at the flops and SRAMs (ns)
+.. list-table:: Regional trees in run Z, late arrival at the flops and SRAMs (ns)
    :header-rows: 1
 
    * - Tree
@@ -240,60 +242,60 @@ from the same layout.
      - Slowest clock slew, slow
    * - acquire
      - 815
-     - 2.109 to 2.326
-     - 0.217
-     - 0.878 to 0.992
-     - 0.053
+     - 2.120 to 2.503
+     - 0.383
+     - 0.923 to 1.183
+     - 0.056
    * - on_west
      - 69
-     - 2.258 to 2.313
-     - 0.055
-     - 0.955 to 0.983
-     - 0.055
+     - 2.245 to 2.384
+     - 0.139
+     - 0.952 to 1.009
+     - 0.058
    * - symbol_buffer
      - 240
-     - 2.182 to 2.540
+     - 2.186 to 2.800
+     - 0.614
+     - 0.943 to 1.328
      - 0.358
-     - 0.920 to 1.172
-     - 0.058
    * - eq_west
      - 2,248
-     - 2.137 to 2.387
-     - 0.250
-     - 0.903 to 1.033
-     - 0.059
+     - 2.197 to 2.473
+     - 0.276
+     - 0.930 to 1.059
+     - 0.058
    * - eq_east
      - 2,526
-     - 2.234 to 2.412
-     - 0.178
-     - 0.927 to 1.015
-     - 0.050
+     - 2.240 to 2.479
+     - 0.239
+     - 0.944 to 1.040
+     - 0.051
    * - registers
      - 730
-     - 2.258 to 2.451
-     - 0.193
-     - 0.980 to 1.047
-     - 0.052
+     - 2.187 to 2.406
+     - 0.219
+     - 0.927 to 1.030
+     - 0.054
    * - demap
      - 128
-     - 2.292 to 2.379
-     - 0.087
-     - 0.985 to 1.020
-     - 0.059
+     - 2.396 to 2.502
+     - 0.106
+     - 1.025 to 1.084
+     - 0.050
    * - llr_buffer
      - 100
-     - 2.245 to 2.367
-     - 0.122
-     - 0.980 to 1.031
+     - 2.358 to 2.533
+     - 0.175
+     - 1.006 to 1.075
      - 0.050
    * - on_east
      - 182
-     - 2.205 to 2.474
-     - 0.269
-     - 0.968 to 1.109
-     - 0.051
+     - 2.220 to 2.475
+     - 0.255
+     - 0.945 to 1.045
+     - 0.054
 
-.. list-table:: Run S against the skew split and the limits
+.. list-table:: Run Z against the skew split and the limits
    :header-rows: 1
 
    * - Figure
@@ -302,38 +304,41 @@ from the same layout.
      - Fast
    * - insertion delay, latest flop or SRAM (``scripts/clock_check``)
      - 2.7 ns
-     - 2.580 ns
-     - 1.194 ns
+     - 2.838 ns (missed)
+     - 1.352 ns
    * - skew over every flop and SRAM, late arrivals (``scripts/clock_check``)
      - 0.6 ns
-     - 0.440 ns
-     - 0.299 ns
+     - 0.688 ns (missed)
+     - 0.413 ns
    * - spread of the gate outputs (``scripts/clock_check``)
      - 0.10 ns
-     - 0.034 ns
-     - 0.016 ns
+     - 0.032 ns
+     - 0.013 ns
    * - spread within a tree, widest (symbol_buffer)
      - 0.15 ns
-     - 0.358 ns
-     - 0.252 ns
+     - 0.614 ns
+     - 0.385 ns
    * - slowest clock slew at a flop or SRAM
      - 0.15 ns (typical)
-     - 0.059 ns
-     - 0.029 ns
+     - 0.358 ns
+     - 0.217 ns
 
-The six SRAMs clock at 2.223 to 2.378 ns at the slow corner (``scripts/clock_check``). The re-balance aimed every
-tree at 2.276 ns on the routed parasitics before the ECO, with 116 pads on 110 nets. Its pads were chosen from
-fixed delays (0.33, 0.29 and 0.15 ns for the three masters), and the ECO's own repairs and reroutes move the
-arrivals again, in run S most of all on the wide nets that it routes again at the default width. The trees
-therefore spread by up to 0.36 ns within themselves, against 0.15 ns in the split, and the total skew stays
-within the limit with 0.16 ns to spare.
+The re-balance aimed every tree at 2.369 ns on the routed parasitics before the ECO, with 188 pads on
+182 nets. Its pads were chosen from fixed delays (0.33, 0.29 and 0.15 ns for the three masters), and the
+ECO's own repairs and reroutes move the arrivals again, in run Z most of all where the setup repair's
+resized registers were moved away from their places. Leaving the symbol buffer aside, the trees spread by up
+to 0.383 ns within themselves (acquire), against 0.15 ns in the split. The ECO after 60b733e
+sets such moved cells back (``runs/release_z.rst``, trial Z2).
 
 Shift mode
 ----------
 
 In shift, scan_clk drives both root muxes. The clk_ring tree is padded to the regional trees' target, so the
 ring flops clock with the core's flops instead of about 2 ns ahead of them, as they did in run M. Hold in
-the shift mode and the port skew on scan_clk then pass at every corner (runs Q, R and S).
+the shift mode and the port skew on scan_clk then pass at every corner (runs Q, R, S, W and Z; in run Z
+0.327 ns of port skew against 1.2 ns). scan_clk reaches its 7,094 flops and SRAMs from 4.188 to 4.971 ns at
+the slow corner in run Z, about 2 ns after clk_core, because its input buffer stayed an sg13g2_buf_1 on the
+wire to the core mux (315 fF); the ECO after 60b733e sets that buffer to sg13g2_buf_8.
 
 Timing after the tree
 ---------------------

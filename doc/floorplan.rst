@@ -21,7 +21,7 @@ core by 10.08 um at the west and east edges and by 7.56 um (two rows) at the sou
 leaves room for the pins and their buffers. The core must be whole sites (0.48 um) wide and whole rows
 (3.78 um) high, and the script stops on an outline that is not.
 
-We derived the outline from the synthesis of the frozen RTL at 52% starting utilization, taken as the
+The outline was derived from the synthesis of the frozen RTL at 52% starting utilization, taken as the
 standard cells of the synthesized netlist plus the six SRAMs over the core area. Buffers inserted by ABC
 are left out of the cell area because the floorplan removes them (``REMOVE_ABC_BUFFERS``). The core is
 twice as wide as it is high, with the height rounded up to whole rows and the width to whole sites.
@@ -143,8 +143,8 @@ Channels and keep-outs
 ----------------------
 
 The read data of each bank must be registered at its pins, because A_CLK to A_DOUT leaves about 0.5 ns at
-the slow corner. The channels therefore stay open for cells. We tried two ways of keeping shared logic out
-of them on the placed design and dropped both:
+the slow corner. The channels therefore stay open for cells. Two ways of keeping shared logic out of them
+were tried on the placed design, and both were dropped:
 
 - An exclusive fence per channel, holding only the cells that touch that pair's SRAMs alone, made the global
   placer diverge (GPL-0307).
@@ -187,7 +187,7 @@ or at global routing.
 Regions
 -------
 
-The units are not fenced. The plan below is the placement we expect from the pins and macros, and the
+The units are not fenced. The plan below is the placement expected from the pins and macros, and the
 placement density map of each run is compared with it.
 
 .. list-table:: Regions (core coordinates)

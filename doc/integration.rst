@@ -34,7 +34,7 @@ The block has one supply pair, VDD and VSS at 1.2 V nominal, which also feeds th
 tied to VDD inside the block). Its supply pins are the TopMetal1 straps of its grid. They are 5 um wide and
 run the full height of the core at a pitch of 75.6 um per net, VSS from x = 21.18 and VDD from x = 58.98.
 
-We expect the chip grid to cross the block on TopMetal2, west to east, with one strap per net every 100 um
+The chip grid is expected to cross the block on TopMetal2, west to east, with one strap per net every 100 um
 (VDD at y = 50, 150, and so on, VSS at y = 100, 200, and so on), joined by TopVia2 wherever a TopMetal2
 strap crosses a TopMetal1 strap of the same net. The static IR-drop figure of the sign-off is computed with
 the supply fed at exactly those crossings, and with no other source. ``scripts/power_sources.py`` writes
@@ -49,36 +49,40 @@ clk_core (144 MHz) and clk_ring enter on the north edge near the middle of the d
 rst_ring_n, and scan_clk enters on the south edge. The clk_core trunk starts with an sg13g2_buf_16 under the
 pin, so the chip sees one buffer input as the load. The chip's clock tree must balance against the insertion
 delays below, which are late arrivals of the rising edge at the block's flops and SRAMs on the routed
-layout of run S (sign-off parasitics, 5% derates, the port's driving cell), one corner per session. The
-clocking note gives the trunk and each regional tree.
+layout of run Z, the release run of 1.1 (sign-off parasitics, 5% derates, the port's driving cell), one
+corner per session (``make clock-trees``). The clocking note gives the trunk and each regional tree.
 
-.. list-table:: Insertion delay from the clock pin (run S, ns)
+.. list-table:: Insertion delay from the clock pin (run Z, ns)
    :header-rows: 1
 
    * - Clock
      - Mode
-     - Sinks
+     - Flops and SRAMs
      - Slow, earliest to latest
      - Fast, earliest to latest
    * - clk_core
      - functional
-     - 7,038
-     - 2.109 to 2.540
-     - 0.878 to 1.172
+     - 7,044
+     - 2.120 to 2.800
+     - 0.923 to 1.328
    * - clk_ring
      - functional
      - 50
-     - 2.185 to 2.209
-     - 0.913 to 0.942
+     - 2.250 to 2.272
+     - 0.922 to 0.949
    * - scan_clk
      - shift
-     - 7,088
-     - 3.836 to 4.271
-     - 1.430 to 1.725
+     - 7,094
+     - 4.188 to 4.971
+     - 1.582 to 2.047
 
-The clk_ring tree is padded to the arrival of the clk_core trees, so that scan_clk, which drives both trees in
-shift, reaches all flops within 0.44 ns at the slow corner. scan_clk enters through an sg13g2_buf_1 input
-buffer, which adds about 1.7 ns at the slow corner against clk_core. The shift clock period is 40 ns.
+The latest clk_core sinks of run Z (2.800 ns at the slow corner) are capture registers of the symbol
+buffer that the ECO moved away from their SRAM pins (``runs/release_z.rst``); the latest sink of the other
+eight regional trees is reached at 2.533 ns. The clk_ring tree is padded to the arrival of the clk_core trees, so that scan_clk, which
+drives both trees in shift, reaches all flops within 0.78 ns at the slow corner. In run Z, scan_clk enters
+through an sg13g2_buf_1 that the flow's input buffering placed, on 315 fF of wire to the core mux, which puts
+scan_clk about 2 ns behind clk_core at the slow corner (4.188 against 2.120 ns at the earliest flop); the ECO after 60b733e sets that buffer to sg13g2_buf_8.
+The shift clock period is 40 ns.
 
 The port budgets of the interface specification count from the mean clock arrival at the block's registers,
 not from the pin. The timing models carry that latency in every arc (section Timing models below).
@@ -340,9 +344,9 @@ whose database is released.
 Open items
 ----------
 
-The block is not signed off. In the release run W (432a059) setup misses by 0.643 ns at the slow corner,
-hold by 9 and 24 ps at one scan input at the fast corner, and 20 pins break the slew limit on ten nets that
-run round an SRAM. The idle-listen power script could not run on that layout. ``make views`` built and read
-back every view on the final database of run W (53 checks passed). The tables of insertion delays above
-and the boundary slacks of section Read-back come from runs S and N and were not measured again on run W.
-The README and ``signoff/pending`` list the misses with their causes.
+The block is not signed off. In the release run Z (60b733e) setup misses by 0.174 ns at the slow corner
+(31 endpoints); five SRAM outputs of the symbol buffer drive up to 343 fF against 64 fF and three of their
+capture registers see 274 ps of clock slew, because the ECO moved those registers away from the pins; and
+the scan_clk input buffer drives 315 fF against 300 fF. Hold is met in both modes. ``make views`` built and read back every view on the final database of run Z (53 checks passed; the 32 compared boundary slacks of the black box lay within -0.027 to +0.228 ns of the block's). The insertion
+delays above come from run Z; the table of boundary slacks in section Read-back comes from run N; run Z's views step compared them again
+and passed, but its figures were not copied into the table. The README and ``signoff/pending`` list the misses with their causes.

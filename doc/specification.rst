@@ -148,7 +148,7 @@ The angle z is the phase advance over 16 samples in 2^-16 turn, which is the adv
 in 2^-20 turn. ``cfo`` is therefore z sign-extended to 20 bits. The estimate ranges over +-125 kHz at
 4 Msps (+-0.5 turn over 16 samples). It is ready about 30 cycles after sample 47, long before
 the first training symbol is replayed. A burst start on the first four preamble samples puts
-the pulse ramp into the window, and we then see estimate errors up to about 200 (0.8 kHz),
+the pulse ramp into the window, and the model then shows estimate errors up to about 200 (0.8 kHz),
 which the phase loop takes out.
 
 Symbol timing
@@ -173,7 +173,7 @@ At the nominal input level a training symbol reaches +-160 per axis, which puts 
 against the peak of 7, and the 8-symbol A word was chosen among all QPSK words so that the metric
 inside the repeated A words and on the way into B stays low at all sample phases. With
 ``python3 model/minerva_ber.py --acquisition`` (4 channels, 6 timing offsets, 3 carrier offsets,
-3 burst-start positions and 4 seeds at 30 dB) we measured:
+3 burst-start positions and 4 seeds at 30 dB) gives:
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +532,7 @@ equalizer starts from zero taps and learns gain, phase and channel in the traini
      - 0
      - all DFE taps start at 0
 
-We chose zero presets because the T/2 FFE converges slowly in the part of the band that the
+Zero presets were chosen because the T/2 FFE converges slowly in the part of the band that the
 pulse leaves nearly empty. From a single tap at 1.0 the taps must turn through the unknown
 carrier phase, and that start has a large component in those slow modes. From zero taps the
 LMS reaches the same solution through the well-excited modes only. The phase loop gains are low

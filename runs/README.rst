@@ -229,6 +229,54 @@ cell area and utilization that ``signoff`` reads from the final database.
      - 0
      - not finished, LVS clean
      - not read
+   * - Y
+     - 657f6ca and 9018660, run W's databases through detailed routing
+     - two ECO rounds with weak drivers buffered and scan-input delay cells, final, sign-off slack and
+       electrical only (4 threads, 4 jobs)
+     - -0.142 signed off
+     - -2.6 signed off
+     - +0.057
+     - 0
+     - not run
+     - not read
+   * - Y3, Y4
+     - trials on run Y's final database
+     - a third ECO round, with ``buffer`` among the setup moves (Y3) or with buffers after weak drivers on
+       failing paths (Y4), extracted and timed as the sign-off does (2 and 4 threads)
+     - -0.182 (Y3), -0.112 (Y4)
+     - -2.8 (Y3), -0.7 (Y4)
+     - +0.056, +0.057
+     - 0
+     - not run
+     - not read
+   * - Z
+     - 9018660 clean clone, empty build, then 60b733e in the same checkout
+     - release run 1.1, ``make signoff`` with ``--record`` (10 threads, 8 sign-off jobs) and
+       ``signoff run --release`` beside it (6 jobs)
+     - -0.174 signed off
+     - -1.9 signed off
+     - +0.045 (shift, fast corner)
+     - 0
+     - 0, LVS clean
+     - 1,358,476 (standard cells)
+   * - ZT
+     - f373af6's resize check, run Z's routed database
+     - first ECO round only, extracted and timed as the sign-off does (3 threads)
+     - -0.489 after round 1
+     - -9.2
+     - +0.046
+     - 0
+     - not run
+     - not read
+   * - Z2
+     - 71cc79a, run Z's databases through detailed routing
+     - two ECO rounds, final, sign-off slack, electrical and clocks, ``scripts/clock_check`` (6 threads)
+     - -0.271 signed off
+     - -7.1 signed off
+     - +0.040
+     - 0
+     - not run
+     - not read
 
 Records:
 
@@ -254,7 +302,10 @@ Records:
 - ``place_u.rst``: run U, the fanout trees of the timing-driven placement.
 - ``eco_v.rst``: run V, the ECO on the sign-off's parasitics and its design repair.
 - ``release_w.rst``: run W, the release run of 1.0, and run X, the ECO of 4688544 on its databases.
+- ``eco_y.rst``: run Y, the ECO of 9018660 on run W's databases, and the third-round trials Y3 and Y4.
+- ``release_z.rst``: run Z, the release run of 1.1, and the trials ZT and Z2 of the ECO of f373af6 on its
+  databases.
 
-``minerva_dem_place.png`` is the placed layout of run W (``make picture``), and
+``minerva_dem_place.png`` is the placed layout of run Z (``make picture``), and
 ``minerva_dem_final.png`` its final layout (``make picture PICTURE_STAGE=final``), with the cells coloured by
 unit and the trunk, gates and taps marked.

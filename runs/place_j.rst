@@ -23,9 +23,9 @@ lanes are spread over the equalizer's half of the die.
 Fix tried and withdrawn
 -----------------------
 
-We added a limit of 0.45 ns on every net to the place stage's repair hook, with repair_design ahead of the
+A limit of 0.45 ns on every net was added to the place stage's repair hook, with repair_design ahead of the
 timing repair (commit dbda770). The limit stayed in the SDC that the flow writes for the later stages,
-while sign-off reads the library's limit. We judged it first on run J's placed database in a separate
+while sign-off reads the library's limit. It was judged first on run J's placed database in a separate
 session (slow corner, placement parasitics, ideal clocks, ``report_worst_slack`` and ``report_tns``),
 repeating the hook's repair with each limit:
 
@@ -66,8 +66,8 @@ No stage of its worst path exceeds 0.52 ns, but the path crosses four long wires
 its way from lane 0 to the adder, so the lane's multiplier logic itself was spread out. A second timing
 repair on that database gained only 0.07 ns. Global routing after the tree had 1,649 overflows against
 run J's 226, 1,183 of them on edges of zero capacity over the north symbol-buffer pair (SB0 and SB1),
-where the repair buffers had split channel nets across the SRAMs. We stopped run K in global routing
-and took the limit out again.
+where the repair buffers had split channel nets across the SRAMs. Run K was stopped in global routing
+and the limit was taken out again.
 
 Open
 ----
@@ -84,7 +84,7 @@ product and the operand register. One more register would bring the error a cycl
 of symbol n+2 must be formed. Moving the product register into the lanes without a new cycle gives the
 same flat netlist, so the placer would see no change.
 
-We kept the schedule and took logic out of the western multiply cycle instead (commit f36f8bc). Lanes 0
+The schedule was kept, and logic was taken out of the western multiply cycle instead (commit f36f8bc). Lanes 0
 and 1 now send their products as save and carry vectors, which the lane adder registers and unwraps, so
 their multiply cycle no longer has the 25-bit carry-propagate add, and the wire takes its place. The
 eastern lanes are still added up ahead of their registers. The western pairs are reduced in a tree of

@@ -17,7 +17,7 @@ and the antenna repair of that stage then stopped after 52 minutes::
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 The overflows sat at the east mouth of the north symbol-buffer channel, and 94 of the 156 congested
-places were edges of zero capacity across SB0 and SB1. We routed the same tree database globally with
+places were edges of zero capacity across SB0 and SB1. The same tree database was routed globally with
 other deratings, each in a session of its own with 3 threads:
 
 .. list-table::

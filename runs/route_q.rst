@@ -57,7 +57,7 @@ their ends:
    fail rules/Min_Area/Metal3: 36 in .../routing/violations.txt: clk_core_west at 368.640 605.640 um, ...
 
 The nets named in the report are upper tree nets that the ECO rerouted for the re-balance pads, or gave
-antenna diodes. We did not check whether all 27 were. The same nets read as partly extracted in the
+antenna diodes. Whether all 27 were was not checked. The same nets read as partly extracted in the
 parasitics check. The
 routed re-balance gains 0.03 ns from the rule (a target of 2.276 ns against 2.306 ns in run Q), so from ce0e89c
 the ECO routes every wide net again at the default width.

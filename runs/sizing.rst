@@ -9,7 +9,7 @@ lanes, Yosys with ``ABC_AREA = 1`` and ``-noabc``) gave::
 
 That is 100,511 logic cells against the estimate of 31,000. The size check
 of ``signoff`` allows 1.5 times the planned size in the locked limits, which
-then came to 93,000. We synthesized the equalizer alone at each lane count
+then came to 93,000. The equalizer was synthesized alone at each lane count
 (Yosys area mapping, before buffering) to find its share:
 
 .. list-table::
@@ -41,10 +41,10 @@ adds eight more of 12 by 11 bits.
 Fewer lanes would be allowed. The replay interval is 16 / MAC_LANES cycles,
 rounded up, which gives 6 cycles at three lanes and 8 at two, both inside the
 accepted range. They would save too little, though, and the 18-cycle limit
-on the live latency is stated at four lanes. We therefore keep MAC_LANES at
+on the live latency is stated at four lanes. MAC_LANES therefore stays at
 4, the planned count.
 
-We then reduced the count without touching the function. The derotator
+The count was then reduced without touching the function. The derotator
 was rewritten with radix-8 products and carry-save sums, which took it from
 12,777 to 9,132 cells in a synthesis of the derotator alone. Synthesis now
 maps multipliers as Booth multipliers (``SYNTH_OPERATIONS_ARGS`` in
