@@ -31,3 +31,15 @@ clock-trees:
 	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_trees.tcl > $(CHECKS_BUILD)/clock_trees/$(mode)_$(corner).log \
 	  || exit 1;))
 	cat $(CHECKS_BUILD)/clock_trees/*.txt
+
+# DOCUMENT TABLES
+# The result tables of the clocking and integration notes, from the clock-tree reports, the sign-off run's
+# clock_check facts and the views of one build. RUN names that build's run in the tables.
+RUN ?=
+DOC_TABLES_FLAGS ?=
+
+.PHONY: doc-tables
+doc-tables:
+	$(if $(RUN),,$(error RUN is empty: name the run of $(BUILD), for example make doc-tables RUN=Z))
+	$(PYTHON) scripts/doc_tables.py --build $(BUILD) --run $(RUN) --clock-trees $(CHECKS_BUILD)/clock_trees \
+	  --clock-check $(SIGNOFF_BUILD)/clock_check $(DOC_TABLES_FLAGS)
