@@ -81,17 +81,20 @@ set report [open $::env(TREES_REPORT) a]
 set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
-  set arrivals {}
+  set arrivals [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
-    lappend arrivals [get_property $pin arrival_max_rise]
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
+
+  # all_registers already returns the SRAM clock pins, which must not count twice.
   set macros 0
   foreach sram $srams {
     set pin [get_pins [get_full_name $sram]/A_CLK]
     if {[lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $name] < 0} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
     incr macros
   }
+  set arrivals [dict values $arrivals]
   if {![llength $arrivals]} {
     puts $report "clock $name 0"
     continue
