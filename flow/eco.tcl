@@ -71,6 +71,54 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# SRAM PIN CELLS
+# The floorplan puts the register that captures each SRAM output, and the cell that drives each SRAM input, in
+# the rows in front of the pin, which are full. The capture registers' outputs run far to the read
+# multiplexers (up to 2.2 ns of slew as sg13g2_sdfrbpq_1 on run Z's routed database). The design repair sized
+# them up to sg13g2_sdfrbpq_2 and the legaliser moved them up to 215 um, so that the SRAM outputs drove up to
+# 343 fF against 64 fF (run Z). Set back to their former size after the move, they drove up to 339 fF
+# themselves (trial Z2). Each capture register within 40 um of its pin whose output slews over 1.0 ns gets an
+# sg13g2_buf_4 at its output, and a cell within 40 um of a pin that is moved is set back at a tighter bound
+# below. Holding these cells dont_touch instead stopped the design repair with RSZ-3006 wherever it buffered a
+# net into them.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set pin_cells [dict create]
+set capture_registers [dict create]
+foreach macro [[ord::get_db_block] getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    lassign [box_centre [$iterm getBBox]] pin_x pin_y
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] isBlock] || [string match sg13g2_antenna* [[$cell getMaster] getName]]} continue
+      lassign [box_centre [$cell getBBox]] cell_x cell_y
+      if {abs($cell_x - $pin_x) + abs($cell_y - $pin_y) > 40 * $dbu} continue
+      dict set pin_cells [$cell getName] 1
+      if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+        dict set capture_registers [$cell getName] $cell
+      }
+    }
+  }
+}
+set capture_buffers 0
+dict for {name cell} $capture_registers {
+  set output [get_pins -quiet -of_objects [get_cells [$cell getName]] -filter "direction == output"]
+  if {[llength $output] != 1 || [get_property $output slew_max] <= 1.0} continue
+  set net [get_full_name [get_nets -of_objects $output]]
+  lassign [$cell getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name capture_buffer -net_name capture_net
+  incr capture_buffers
+}
+utl::info FLW 960 "ECO: [dict size $pin_cells] cells beside SRAM pins, $capture_buffers capture register outputs buffered"
+
 repair_design -slew_margin 50 -cap_margin 20 -verbose
 foreach net $held {
   $net setDoNotTouch 0
@@ -226,12 +274,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 detailed_placement
 
 # RESIZED CELLS MOVED AWAY
-# The setup repair sized SRAM capture registers in front of their pins up to sg13g2_sdfrbpq_2, for which the
-# full rows there had no room, and the legaliser moved 30 of them by up to 215 um, so the SRAM outputs drove
-# up to 343 fF against 64 fF and three of their clock pins slewed 274 ps (run Z). A resized cell that moved
-# more than 10 um gets its former master and place back, and is legalised again with the rest still locked.
+# A resized cell that the legaliser moves away gets its former master and place back, and is legalised again
+# with the rest still locked. The bound is 10 um for a cell beside an SRAM pin, whose net to the pin must stay
+# short, and 50 um for any other. At 10 um for every cell the step set back 52 logic cells and registers that
+# had moved 10 to 35 um and undid sizings that their paths needed, so that the worst setup path of trial Z2
+# ran through a hold delay cell and a buffer that it had set back (-0.271 ns, against -0.174 ns in run Z
+# without the step).
 set restored 0
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
@@ -239,8 +288,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$master eq [[$inst getMaster] getName]} continue
   lassign [$inst getLocation] new_x new_y
   set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
-  if {$moved <= 10.0} continue
-  utl::info FLW 955 "ECO: [$inst getName] moved [format %.1f $moved] um as [[$inst getMaster] getName], set back to $master"
+  if {$moved <= ([dict exists $pin_cells $name] ? 10.0 : 50.0)} continue
+  utl::info FLW 955 "ECO: $name moved [format %.1f $moved] um as [[$inst getMaster] getName], set back to $master"
   $inst swapMaster [[ord::get_db] findMaster $master]
   $inst setOrient $orient
   $inst setLocation $x $y
@@ -249,7 +298,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$restored} {
   detailed_placement
 }
-utl::info FLW 956 "ECO: $restored resized cells that the legaliser moved more than 10 um set back"
+utl::info FLW 956 "ECO: $restored resized cells that the legaliser moved away set back"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
