@@ -277,6 +277,25 @@ cell area and utilization that ``signoff`` reads from the final database.
      - 0
      - not run
      - not read
+   * - Z4
+     - 0d52f9e's ECO (uncommitted then, same code), run Z's databases through detailed routing
+     - two ECO rounds, final, sign-off slack, electrical and clocks, ``scripts/clock_check`` (4 threads)
+     - -0.197 signed off
+     - -1.1 signed off
+     - +0.053
+     - 0
+     - not run
+     - not read
+   * - AA
+     - 150af4f clean clone, empty build, to detailed routing; then 0d52f9e and 3f249ce in the same checkout
+     - release run 1.2, ``make signoff`` with ``--record`` (10 threads, 8 sign-off jobs) and
+       ``signoff run --release`` beside it (6 jobs)
+     - -0.086 signed off
+     - -1.2 signed off
+     - +0.055 (func and shift, fast corner)
+     - 0
+     - 0, LVS clean
+     - 1,360,649 (standard cells)
 
 Records:
 
@@ -305,7 +324,9 @@ Records:
 - ``eco_y.rst``: run Y, the ECO of 9018660 on run W's databases, and the third-round trials Y3 and Y4.
 - ``release_z.rst``: run Z, the release run of 1.1, and the trials ZT and Z2 of the ECO of f373af6 on its
   databases.
+- ``release_aa.rst``: run AA, the release run of 1.2, with the capture register buffers of the ECO, and
+  trial Z4 of that ECO on run Z's databases.
 
-``minerva_dem_place.png`` is the placed layout of run Z (``make picture``), and
+``minerva_dem_place.png`` is the placed layout of run AA (``make picture``), and
 ``minerva_dem_final.png`` its final layout (``make picture PICTURE_STAGE=final``), with the cells coloured by
 unit and the trunk, gates and taps marked.
