@@ -3,20 +3,21 @@ Clocking
 
 clk_core enters at the middle of the north edge, passes an input buffer and drops to the centre of the core,
 where the scan mux ``u_core_mux`` selects it in the functional mode. From the mux a root buffer drives an H
-trunk along the core's centre line, with one arm buffer at a quarter of the core width on each side. Each arm
-buffer drives the regional gates of two taps, at W/8 and 3W/8 in the west and 5W/8 and 7W/8 in the east. Every
-gate drives one root buffer beside it, and below that root buffer the flow builds the regional tree with its own script, with
-four buffer stages to every flop. The trees are padded at their roots to the latest one at the clock-tree
-stage, and padded again branch by branch on the routed layout before the timing ECO. clk_ring has its own mux
-and a tree from the stock tree builder, padded to the same arrival as the regional trees for the shift mode.
+trunk along the centre line of the core, with one arm buffer at a quarter of the core width on each side. Each
+arm buffer drives the regional gates of two taps, at W/8 and 3W/8 in the west and 5W/8 and 7W/8 in the east.
+Each gate drives one root buffer beside it. Below that root buffer the regional tree is built by a flow script,
+with four buffer stages to each flop. The trees are padded at their roots to the latest one at the clock-tree
+stage, and padded again branch by branch on the routed layout before the timing ECO. clk_ring has a separate
+mux and a tree from the stock tree builder, which is padded to the same arrival as the regional trees for the
+shift mode.
 
 The clock-tree stage (``make cts``) builds the trunk and the trees from the placed database in three steps:
 
 - ``flow/clock_trunk.tcl`` runs before the tree builder (``PRE_CTS_TCL``). It places the trunk and the gates,
   holds them FIRM and marks the trunk nets dont_touch for the timing repair of this stage. It then sources
   ``flow/clock_tree.tcl``, which builds the nine regional trees and gives the long clock nets a wide-wire rule.
-- The tree builder gets only ``clk_ring_root`` in ``-clk_nets`` (``flow/cts.mk``), so it never touches the
-  trunk or the regional trees.
+- The tree builder gets only ``clk_ring_root`` in ``-clk_nets`` (``flow/cts.mk``) and leaves the trunk and
+  the regional trees alone.
 - ``flow/clock_balance.tcl`` runs after it, from ``flow/post_cts.tcl``. It pads the trees at their roots on
   placement parasitics. ``flow/post_cts.tcl`` then reads the constraints again with the trees built and
   repairs setup and hold at both corners.
@@ -66,8 +67,8 @@ coordinates as legalised in the clock-tree stage of run R.
      - the regional tree
 
 An arm buffer drives its taps directly, since a buffer at each tap would add a stage of 0.13 ns at the slow
-corner for a few picoseconds of load difference between the taps. Every gate drives one root buffer of the
-same master, so the gate outputs see the same load.
+corner for a few picoseconds of load difference between the taps. All gates drive one root buffer of the
+same master to give the gate outputs the same load.
 
 .. list-table:: Trunk wires (Manhattan length between cell centres, run R)
    :header-rows: 1
@@ -128,16 +129,16 @@ Taps and gates
      - ``u_gate_registers``, ``u_gate_demap``, ``u_gate_llr_buffer``, ``u_gate_on_east``
      - 730, 128, 98 and 2 SRAMs, 182
 
-The gates of a tap stand in a column on the tap, one row apart. The tie cell that holds an always-on gate open
-moves with it. Each gate takes its enable from a register of its own in the burst control or the register bank,
-with no logic between, and the synthesis stage stops if that is not so (``scripts/gate_enable_check.tcl``).
-scan_enable is held by case analysis in both modes, so the resizer never buffers it. Each tap therefore gets
-its own sg13g2_buf_4 (``scan_enable_tap_N``) for its gates' SCE, fed from the scan-enable leaf net of the
-nearest flop.
+The gates of a tap are placed in a column on the tap, one row apart. The tie cell that holds an always-on gate
+open moves with it. Each gate takes its enable from a dedicated register in the burst control or the register
+bank, with no logic between them. The synthesis stage stops if this does not hold
+(``scripts/gate_enable_check.tcl``). Because scan_enable is held by case analysis in both modes, the resizer
+does not buffer it. Each tap therefore has a separate sg13g2_buf_4 (``scan_enable_tap_N``) that drives the SCE
+pins of its gates and is fed from the scan-enable leaf net of the nearest flop.
 
-The placement does not follow the regions of the Floorplan note (section Regions). The register bank lies
-in bands inside the equalizer's area, the demapper south of the middle, and the flops of the two equalizer
-gates are mixed across most of the core width. Each regional tree therefore spans from 600 um (the LLR buffer)
+The placement does not follow the regions of the floorplan note (section Regions). The register bank lies
+in bands inside the equalizer area and the demapper south of the middle, and the flops of the two equalizer
+gates are mixed across most of the core width. The regional trees therefore span from 600 um (the LLR buffer)
 to the whole core (the east always-on tree, with the burst control near x = 650 um and the east port at the
 east edge). The units are not fenced, because the flops follow the datapath wiring, and the trees are built
 for the placement as it is.
@@ -146,60 +147,65 @@ Regional trees
 --------------
 
 ``flow/clock_tree.tcl`` builds each tree from the leaves up. The flops of a gate are halved across the longer
-side of their bounding box until each group holds eight at most (the kit's fanout limit) and spans at most
-100 um in half perimeter, and each group gets an sg13g2_buf_8 at its middle. The leaf buffers are grouped the
-same way within 400 um, then 1,200 um, each group behind an sg13g2_buf_16, and the top stage takes as few
-groups as the fanout allows. Every flop is therefore four buffer stages below its root buffer. The SRAMs of
-the symbol and LLR buffers get two stages of their own, a leaf buffer for the SRAMs within 200 um and one
-above it.
+side of their bounding box until each group holds eight at most (the fanout limit of the kit) and spans at
+most 100 um in half perimeter. Each group gets an sg13g2_buf_8 at its middle. The leaf buffers are grouped in
+the same way within 400 um and then within 1,200 um, with each group behind an sg13g2_buf_16, and the top
+stage takes as few groups as the fanout allows. Each flop is therefore four buffer stages below its root
+buffer. The SRAMs of the symbol and LLR buffers have a separate branch of two stages, with a leaf buffer for
+the SRAMs within 200 um and one buffer above it.
 
-The stock tree builder had made binary trees with a buffer every 200 um, 13 stages deep for the equalizer, and
+The stock tree builder made binary trees with a buffer every 200 um, 13 stages deep for the equalizer, and
 reached the flops at 2.29 to 3.22 ns on the routed layout of run N. The trials that led to the spans above are
 in ``runs/clock_t.rst``.
 
 The nets from the root mux down to the third stage of each tree span hundreds of microns. The clock-tree stage
-gives them twice the width and spacing (0.4 um wires 0.42 um apart on Metal2 to Metal5), 82 nets in run R,
-and detailed routing draws them so. The ECO routes them again at the default width, because its incremental
+gives these nets (82 in run R) twice the width and spacing (0.4 um wires 0.42 um apart on Metal2 to Metal5),
+and detailed routing follows the rule. The ECO routes them again at the default width, because its incremental
 routes left 27 of them open in run R (``runs/route_q.rst``). The rule now serves only the first detailed
 route, and it gained 0.03 ns on the routed re-balance target.
 
 Padding
 -------
 
-At the clock-tree stage, ``flow/clock_balance.tcl`` pads the flop branch of each tree at its root until its
-latest flop arrives with the latest flop of the slowest tree, on placement parasitics. The SRAM branches are
-padded to lead the mean of their trees' flops by about 0.10 ns, which gives A_CLK to A_DOUT more time, and the
-clk_ring tree is padded to the same target as the regional trees. Pads are sg13g2_dlygate4sd2_1,
-sg13g2_dlygate4sd1_1 and sg13g2_buf_2. This padding serves the timing repair of the clock-tree stage only.
+At the clock-tree stage, ``flow/clock_balance.tcl`` works on placement parasitics and pads the flop branch of
+each tree at its root until its latest flop arrives with the latest flop of the slowest tree. The SRAM
+branches are padded to lead the mean flop arrival of their trees by about 0.10 ns, which gives A_CLK to A_DOUT
+more time. The clk_ring tree is padded to the same target as the regional trees. The pads are
+sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd1_1 and sg13g2_buf_2. This padding serves the timing repair of the
+clock-tree stage only.
 
 Placement parasitics overrate the long clock nets. In run Q the latest flop of each tree read up to 0.5 ns
-later at the clock-tree stage than on the routed layout, and by different amounts for each tree, so pads
-chosen there no longer balanced the routed trees. The ECO therefore starts with ``flow/clock_rebalance.tcl``,
-which reads the extracted parasitics of the routed layout at the slow corner, takes the pads of the clock-tree
-stage out, and pads the trees anew from the top down. A net takes pads at its driver's input for what the latest
-sink below it lacks after the pads above it, so that one pad serves a whole branch. The target is the latest
-flop of all regional trees without pads, the SRAM branches aim 0.10 ns ahead of it, and clk_ring takes the
-same target for the shift mode. The new pads are legalised with every other cell locked, and the ECO routes
-them with the rest of its changes.
+later at the clock-tree stage than on the routed layout, and the difference varied from tree to tree. Pads
+chosen at that stage did not balance the routed trees. The ECO therefore starts with
+``flow/clock_rebalance.tcl``, which reads the extracted parasitics of the routed layout at the slow corner,
+takes the pads of the clock-tree stage out, and pads the trees anew from the top down. Each net is padded at
+the input of its driver by the delay that its latest sink still lacks after the pads above it, so that one pad
+serves a whole branch. The target is the latest flop of all regional trees without pads. The SRAM branches aim
+0.10 ns ahead of it, and clk_ring takes the same target for the shift mode. The new pads are legalised with
+all other cells locked, and the ECO routes them with the rest of its changes.
 
 Arrivals
 --------
 
-The insertion delay at the slow corner is budgeted for this die as 0.50 ns from the clk_core pin to the root
-mux output (input buffer and the 581 um drop), 0.40 ns over the root buffer and the 590 um arms to the gates,
-0.25 ns in a gate, 1.40 ns from the gate output through the root buffer, four tree stages and the pads to the
-latest flop, and 0.15 ns of reserve, 2.70 ns in all. The skew limit of 0.6 ns over every flop and SRAM clock pin
-is split as in finding R9 of the design review: 0.10 ns between gate outputs, 0.20 ns between trees, 0.15 ns
-within a tree and up to 0.15 ns of SRAM lead.
+The insertion delay at the slow corner is budgeted for this die at 2.70 ns in all, made up of these parts:
 
-The figures below are late arrivals of the rising edge on the routed layout of run AA, the release run of
-1.2, with the sign-off's extracted parasitics, the SDC's 5% derates and the port's driving cell, one corner
-per session (``make clock-trees``). ``scripts/clock_check`` reads the latest flop 0.04 ns later at the slow
-corner (2.753 ns), from the same layout. The latest sink of run AA is ``u_acquire.cordic_y[12]``, behind
-the re-balance pad ``clock_pad_rebalance_8`` (an sg13g2_buf_2), which sits at the far end of a 474 fF tree
-net and adds 0.58 ns (``runs/release_aa.rst``). The three tables below are written by
-``scripts/doc_tables.py`` (``make doc-tables RUN=AA``) from the reports of ``make clock-trees`` and the
-facts that ``scripts/clock_check`` keeps in its build folder.
+- 0.50 ns from the clk_core pin to the root mux output (input buffer and the 581 um drop)
+- 0.40 ns over the root buffer and the 590 um arms to the gates
+- 0.25 ns in a gate
+- 1.40 ns from the gate output through the root buffer, four tree stages and the pads to the latest flop
+- 0.15 ns of reserve
+
+The skew limit of 0.6 ns over all flop and SRAM clock pins is split as in finding R9 of the design review:
+0.10 ns between gate outputs, 0.20 ns between trees, 0.15 ns within a tree and up to 0.15 ns of SRAM lead.
+
+The figures below are late arrivals of the rising edge on the routed layout of run AA, the release run of 1.2.
+They are timed with the extracted parasitics of the sign-off, the 5% derates of the SDC and the driving cell
+of the port, one corner per session (``make clock-trees``). On the same layout, ``scripts/clock_check`` reads
+the latest flop 0.04 ns later at the slow corner (2.753 ns). The latest sink of run AA is
+``u_acquire.cordic_y[12]``, behind the re-balance pad ``clock_pad_rebalance_8`` (an sg13g2_buf_2), which sits
+at the far end of a 474 fF tree net and adds 0.58 ns (``runs/release_aa.rst``). The three tables below are
+written by ``scripts/doc_tables.py`` (``make doc-tables RUN=AA``) from the reports of ``make clock-trees`` and
+the results that ``scripts/clock_check`` keeps in its build folder.
 
 .. generated by scripts/doc_tables.py from run AA: begin arrivals
 
@@ -337,30 +343,31 @@ facts that ``scripts/clock_check`` keeps in its build folder.
 
 .. generated by scripts/doc_tables.py: end limits
 
-The re-balance aimed every tree at 2.336 ns on the routed parasitics before the ECO, with 132 pads on
-127 nets. Its pads were chosen from fixed delays (0.33, 0.29 and 0.15 ns for the three masters), and the
-ECO's own repairs and reroutes move the arrivals again. In run AA the acquisition tree spreads by 0.556 ns
-within itself at the slow corner, against 0.15 ns in the split, and its latest leaf misses the insertion
-limit by 0.053 ns in ``scripts/clock_check``. The total skew (0.562 ns) meets its limit.
+The re-balance aimed all trees at 2.336 ns on the routed parasitics before the ECO, with 132 pads on
+127 nets. The pads were chosen from fixed delays (0.33, 0.29 and 0.15 ns for the three masters), and the
+later repairs and reroutes of the ECO move the arrivals again. In run AA the acquisition tree spreads by
+0.556 ns at the slow corner, against 0.15 ns in the split. Its latest leaf misses the insertion limit by
+0.053 ns in ``scripts/clock_check``. The total skew (0.562 ns) meets its limit.
 
 Shift mode
 ----------
 
-In shift, scan_clk drives both root muxes. The clk_ring tree is padded to the regional trees' target, so the
-ring flops clock with the core's flops instead of about 2 ns ahead of them, as they did in run M. Hold in
-the shift mode and the port skew on scan_clk then pass at every corner (runs Q, R, S, W, Z and AA; in run AA
-0.216 ns of port skew against 1.2 ns). scan_clk reaches its 7,088 flops and SRAMs from 2.525 to 3.149 ns at
-the slow corner in run AA, about 0.4 ns after clk_core. The ECO sets the scan_clk input buffer to
-sg13g2_buf_8: in run Z it had stayed an sg13g2_buf_1 on the wire to the core mux (315 fF), and scan_clk
+In shift, scan_clk drives both root muxes. The clk_ring tree is padded to the target of the regional trees.
+The ring flops therefore clock with the core flops instead of about 2 ns ahead of them, as they did in run M.
+Hold in the shift mode and the port skew on scan_clk then pass at all corners in runs Q, R, S, W, Z and AA
+(0.216 ns of port skew against 1.2 ns in run AA). scan_clk reaches its 7,088 flops and SRAMs from 2.525 to
+3.149 ns at the slow corner in run AA, about 0.4 ns after clk_core. The ECO sets the scan_clk input buffer to
+sg13g2_buf_8. In run Z it had stayed an sg13g2_buf_1 on the wire to the core mux (315 fF), and scan_clk
 arrived about 2 ns after clk_core.
 
 Timing after the tree
 ---------------------
 
-``flow/post_cts.tcl`` repairs setup without rebuffering, as the place stage does, and then hold with a margin
-of 0.12 ns. With both corners loaded, the port budgets in the SDC take one reference register, while a session
-with the fast corner alone takes another about 0.06 ns earlier there, and the margin covers the difference.
-The ECO repairs hold again at the flow's margin of 0.05 ns on the re-balanced trees.
+``flow/post_cts.tcl`` repairs setup without rebuffering, as the place stage does, and then repairs hold with
+a margin of 0.12 ns. With both corners loaded, the port budgets in the SDC take one reference register. A
+session with only the fast corner loaded takes another register, which is about 0.06 ns earlier at that
+corner, and the margin covers the difference. The ECO repairs hold again at the flow margin of 0.05 ns on the
+re-balanced trees.
 
 Not done
 --------
