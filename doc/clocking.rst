@@ -378,6 +378,6 @@ Not done
   span much of the core. The gates were not cloned per region.
 - The reference register of the port budgets still depends on the corners loaded, so the clock-tree stage
   keeps its hold margin of 0.12 ns.
-- scan_clk reaches both root muxes from an sg13g2_buf_1 input buffer that placement put at (784, 851) um, 640 um
-  from the core mux and 1,470 um from the ring mux. The shift mode meets its checks at a scan_clk period of
-  40 ns regardless.
+- The scan_clk input buffer that placement puts at (784, 851) um, 640 um from the core mux and 1,470 um from
+  the ring mux, is not moved closer. The ECO only sets it to sg13g2_buf_8. The shift mode meets its checks at a
+  scan_clk period of 40 ns.
