@@ -62,7 +62,7 @@ Sign-off
 --------
 
 The second sign-off call ran from 11:29 to 13:03, 93 minutes of it in DRC with the kit's extra rules, and
-wrote ``runs/signoff.csv``. The project's scripts followed until 13:23. ``make signoff`` exited 2 on
+wrote ``runs/signoff.csv``. The project's scripts followed until 13:22. ``make signoff`` exited 2 on
 ``scripts/clock_check``. Its summary (``build/checks/signoff/summary.log``) and the command's lines are in
 ``runs/release_aa_signoff.txt``:
 
