@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] clock_cells.tcl]
+source [file join [file dirname [info script]] clock_pads.tcl]
 
 # ROUTED BALANCE
 # The trees are padded at the clock-tree stage on placement parasitics, which overrate the routed wires of
@@ -7,28 +7,6 @@ source [file join [file dirname [info script]] clock_cells.tcl]
 # every net arrives with the latest flop of all regional trees. A net takes pads at its driver's input for what
 # its latest sink lacks after the pads above it, so that one pad serves a whole branch. Branches with SRAMs aim
 # sram_lead ahead of the target, and the clk_ring tree takes the same target for the shift mode.
-# Routing hangs antenna diodes on some clock nets, so the roots are found here with the diodes passed over.
-proc rebalance_roots {} {
-  set block [ord::get_db_block]
-  set roots {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    if {![regexp {u_gate_(\w+)\.} [$inst getName] -> unit]} continue
-    foreach iterm [clock_loads [[$inst findITerm GCLK] getNet]] {
-      if {[clock_is_buffer [$iterm getInst]]} { dict set roots $unit [[[$iterm getInst] findITerm X] getNet] }
-    }
-  }
-  foreach iterm [clock_loads [[$block findBTerm clk_ring] getNet]] {
-    if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
-      dict set roots ring [[[$iterm getInst] findITerm X] getNet]
-    }
-  }
-  if {[dict size $roots] != 10} {
-    utl::error FLW 943 "clock rebalance: found the roots of [lsort [dict keys $roots]] only"
-  }
-  return $roots
-}
-
 set sram_lead 0.10
 set excess 0.03
 set pad_delays {sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.29 sg13g2_buf_2 0.15}
@@ -60,20 +38,7 @@ dict for {unit root} [rebalance_roots] {
     }
   }
 }
-foreach pad $stage_pads {
-  $pad setDoNotTouch 0
-}
-foreach pad $stage_pads {
-  set source [[$pad findITerm A] getNet]
-  set output [[$pad findITerm X] getNet]
-  foreach object [list $source $output] { $object setDoNotTouch 0 }
-  foreach iterm [clock_loads $output] {
-    $iterm disconnect
-    $iterm connect $source
-  }
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $output
-}
+clock_remove_pads $stage_pads
 utl::info FLW 942 "clock rebalance: [llength $stage_pads] pads of the clock-tree stage removed"
 
 # Latest sink below each net without those pads, and whether an SRAM is among them.

@@ -50,8 +50,12 @@ foreach net [[ord::get_db_block] getNets] {
 
 # REPAIR
 global_route -start_incremental
-if {$::env(ECO_REBALANCE)} {
-  source [file join [file dirname [info script]] clock_rebalance.tcl]
+# The first round pads the trees anew on the routed parasitics, and the second trims the pads that came out
+# late on the first round's extraction.
+switch $::env(ECO_CLOCK) {
+  rebalance { source [file join [file dirname [info script]] clock_rebalance.tcl] }
+  trim { source [file join [file dirname [info script]] clock_trim.tcl] }
+  default { utl::error FLW 947 "ECO: unknown clock step '$::env(ECO_CLOCK)'" }
 }
 
 # Antenna diodes of the router take a ninth load on some nets, whose fanout repair then hangs most of the
@@ -215,8 +219,16 @@ dict for {name location} $path_nets {
   incr path_buffers
 }
 utl::info FLW 957 "ECO: $path_buffers drivers over 0.6 ns of slew on failing setup paths buffered"
-repair_timing -setup -sequence "unbuffer,sizeup,swap,clone" -repair_tns 100 -verbose
+# The second round repairs setup to a margin. Its own timing has read better than the sign-off's on the
+# final layout: +0.004 against -0.086 ns in run AA, +0.001 against -0.197 ns in trial Z4 and +0.003 against
+# -0.142 ns in run Y, since its changed nets are timed without wires until they are routed.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,clone" -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+puts "ECO after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
 # SCAN INPUTS
 # The ECO times the functional mode only. In the shift mode the first flops of the chains see their clock

@@ -47,7 +47,8 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash flow/place.mk flow/scan_stitch.tcl 
 CTS_INPUTS = $(FLOW_STAMPS)/place.hash flow/cts.mk flow/clock_cells.tcl flow/clock_trunk.tcl flow/clock_tree.tcl \
   flow/clock_balance.tcl flow/post_cts.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.hash flow/route.mk flow/global_route.tcl flow/detail_route.tcl
-ECO_INPUTS = $(FLOW_STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl flow/clock_rebalance.tcl flow/clock_cells.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl flow/clock_rebalance.tcl flow/clock_trim.tcl \
+  flow/clock_pads.tcl flow/clock_cells.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco.hash scripts/power_sources.py
 
 define stage_hash
@@ -106,16 +107,17 @@ $(ROUTED_ODB): $(FLOW_STAMPS)/route.hash | $(CTS_ODB)
 
 # The ECO reads the routed database, repairs timing on extracted parasitics, routes the changed
 # nets, adds the filler cells and writes the flow's 5_route database. It runs twice, the second time on a
-# fresh extraction of the first round's result and without the clock re-balance, because the rerouted nets
-# come out slower than the estimates that the first round repaired against (run V).
+# fresh extraction of the first round's result, because the rerouted nets come out slower than the
+# estimates that the first round repaired against (run V). The first round re-balances the clock trees, the
+# second trims the re-balance pads that came out late and repairs setup to a margin.
 eco: $(ECO_ODB)
 $(ECO_ODB): $(FLOW_STAMPS)/eco.hash | $(ROUTED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_FROM=5_2_route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FROM=5_2_route ECO_TO=5_3_eco \
-	  ECO_REBALANCE=1
+	  ECO_CLOCK=rebalance ECO_SETUP_MARGIN=0
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract ECO_FROM=5_3_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_FROM=5_3_eco ECO_TO=5_route \
-	  ECO_REBALANCE=0
+	  ECO_CLOCK=trim ECO_SETUP_MARGIN=0.15
 	$(ORFS) do-5_route.sdc
 	$(call keep_stage,5_route,$@)
 
