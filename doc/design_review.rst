@@ -95,16 +95,17 @@ First review
      - A scripted step pads each shorter regional tree at its root to the
        longest, within a split of 0.10 ns between gates, 0.20 ns between
        trees, 0.15 ns within a tree and 0.15 ns of SRAM lead.
-     - ``scripts/clock_check`` on the routed layout of run W (``runs/release_w.rst``): gate outputs within
-       0.036 ns, 0.372 ns of skew and 2.556 ns of insertion at the slow corner. Within a tree the late
-       arrivals spread by up to 0.30 ns (symbol buffer), over the 0.15 ns of the split.
+     - ``scripts/clock_check`` on the routed layout of run W (Run W: release 1.0, section Own checks): gate
+       outputs within 0.036 ns, 0.372 ns of skew and 2.556 ns of insertion at the slow corner. Within a tree
+       the late arrivals spread by up to 0.30 ns (symbol buffer), over the 0.15 ns of the split.
    * - R10
      - The equalizer band started at 56% while the east side was nearly
        empty.
      - high
      - Ring node, register bank and burst control move above the LLR pair;
        the equalizer band widens to x 750 to 1,450.
-     - placed runs B and C in ``runs/`` (global route of run C: no
+     - placed runs B and C, in the records Placed run B: unrepaired timing against repaired timing and
+       Placed run C: Booth multipliers and repair in the place stage (global route of run C: no
        overflow, Metal3 at 66%)
    * - R11
      - Clocking the register bank in idle listen breaks the 15% power
@@ -114,7 +115,7 @@ First review
        each ring write and at burst start.
      - ``scripts/idle_power`` in ``make signoff``: idle listen at 4.0% of
        full-load standard-cell power on the final netlist of run M, 3.9% in
-       run J (``runs/route_j.rst``)
+       run J (Runs J and M: first passes to GDS and sign-off, section Run M: the frozen RTL)
 
 Second review
 -------------
@@ -163,8 +164,9 @@ Second review
 Review of the routed layout
 ---------------------------
 
-Routed run M (frozen RTL, ``runs/route_j.rst``) was read against the requirements and the plan after its
-first whole sign-off. Each finding below has its failing case from that run.
+Routed run M (frozen RTL, Runs J and M: first passes to GDS and sign-off, section Run M: the frozen RTL) was
+read against the requirements and the plan after its first whole sign-off. Each finding below has its failing
+case from that run.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Run G: clock trunk and padded regional trees
 Run G is ``make cts`` with 4 threads on the placement of run E, with the clock-tree stage of commit
 bf0df35 (``flow/clock_trunk.tcl``, ``flow/clock_balance.tcl``, ``flow/post_cts.tcl``). It took 7.5
 minutes. Figures are at placement parasitics, one corner per session, from a measurement script run
-beside the flow. ``doc/clocking.rst`` has the tap and tree tables.
+beside the flow. The tap and tree tables are in Clocking, sections Taps and gates and Arrivals.
 
 What the tools said
 -------------------

@@ -114,8 +114,8 @@ Trials
 In V1 the setup repair ended at -0.391 ns with three endpoints left, all at ``u_east_port.llr_data``, but
 the rerouted nets came out slower than their estimates, and after extraction 150 endpoints failed in 38
 groups. Besides the two above, the largest are the lanes' hold registers to the lane adder (-0.35 ns,
-the long wire of the western multiply cycle that ``runs/place_j.rst`` describes) and ``burst_start`` to
-the acquisition's correlator registers (-0.33 ns).
+the long wire of the western multiply cycle described in Runs J and K: weak drivers on long lane nets, section
+Cause) and ``burst_start`` to the acquisition's correlator registers (-0.33 ns).
 
 V3 left the fanout buffer of the first path an sg13g2_buf_1, now on 359 fF with 2.26 ns of slew, and
 ``burst_start`` to the delay line and the correlator came out worse than in V1 (-0.98 and -0.66 ns). Its

@@ -15,7 +15,7 @@ the sign-off step in the same folder. After that folder was removed, ``make sign
 arguments ran again in the same checkout at 01:39. It found every stage up to date by its input hashes,
 ran the command and the own scripts, and wrote ``runs/signoff.csv``. The figures below come from that
 second call. Two earlier starts were stopped on purpose when the ECO changed: 2c90677 in placement and
-6e3277d in detailed routing (``runs/eco_v.rst``).
+6e3277d in detailed routing (Run V: the ECO on the sign-off's parasitics).
 
 Flow
 ----

@@ -124,8 +124,8 @@ Causes
   ``bank_data[0][24]`` from (367.2, 1043.3) to (367.2, 827.8) um, across bank 1), and their SRAM outputs and clock wires ran
   after them. Round 1 moved 30 cells more than 20 um, round 2 nine more. The latest clk_core sink went
   to 2.800 ns at the slow corner (``make clock-trees``), against 2.533 ns in the other trees.
-  A probe of the first round in trial Z4 (``release_aa.rst``) later showed that the design repair, not the
-  setup repair, resizes the capture registers.
+  A probe of the first round in trial Z4 (Run AA: release 1.2, section Causes) later showed that the design
+  repair, not the setup repair, resizes the capture registers.
 - **scan_clk input buffer.** The flow's input buffering gives scan_clk an sg13g2_buf_1 (``input3586``) on the
   wire to the core mux. Run W had a repeater there (``wire31133``, an sg13g2_buf_8); run Z had none,
   and the ECO's design repair holds every net that ends at a dont_touch cell, such as the mux.

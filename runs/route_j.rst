@@ -92,11 +92,11 @@ The project's clock script on the same layout read 3.056 ns of clk_core insertio
 Fixes
 -----
 
-Commit 05eb1c8 names the scan-enable tap nets apart from their buffers, connects the supply pins of every
-cell that the trunk and padding scripts add, and repeats antenna repair and routing in the ECO until the
-antenna check is clean. The setup miss is the lane wire of ``place_j.rst``, which the carry-save lane RTL
-of f36f8bc takes out (runs L and M). The shift-mode hold misses, the clock insertion and the SRAM output
-loads have no fix yet.
+Commit 05eb1c8 names the scan-enable tap nets apart from their buffers, connects the supply pins of every cell
+that the trunk and padding scripts add, and repeats antenna repair and routing in the ECO until the antenna
+check is clean. The setup miss is the lane wire described in Runs J and K: weak drivers on long lane nets
+(section Cause), which the carry-save lane RTL of f36f8bc takes out (runs L and M). The shift-mode hold
+misses, the clock insertion and the SRAM output loads have no fix yet.
 
 Run M: the frozen RTL
 ---------------------
