@@ -51,10 +51,11 @@ foreach net [[ord::get_db_block] getNets] {
 # REPAIR
 global_route -start_incremental
 # The first round pads the trees anew on the routed parasitics, and the second trims the pads that came out
-# late on the first round's extraction.
+# late on the first round's extraction. The third leaves the clocks alone.
 switch $::env(ECO_CLOCK) {
   rebalance { source [file join [file dirname [info script]] clock_rebalance.tcl] }
   trim { source [file join [file dirname [info script]] clock_trim.tcl] }
+  none {}
   default { utl::error FLW 947 "ECO: unknown clock step '$::env(ECO_CLOCK)'" }
 }
 
@@ -219,9 +220,10 @@ dict for {name location} $path_nets {
   incr path_buffers
 }
 utl::info FLW 957 "ECO: $path_buffers drivers over 0.6 ns of slew on failing setup paths buffered"
-# The second round repairs setup to a margin. Its own timing has read better than the sign-off's on the
+# The later rounds repair setup to a margin. The ECO's own timing has read better than the sign-off's on the
 # final layout: +0.004 against -0.086 ns in run AA, +0.001 against -0.197 ns in trial Z4 and +0.003 against
-# -0.142 ns in run Y, since its changed nets are timed without wires until they are routed.
+# -0.142 ns in run Y, since its changed nets are timed without wires until they are routed. On a fresh
+# extraction it reads as the sign-off does (-0.024 ns in both, trial AA1).
 repair_timing -setup -sequence "unbuffer,sizeup,swap,clone" -setup_margin $::env(ECO_SETUP_MARGIN) \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -106,18 +106,21 @@ $(ROUTED_ODB): $(FLOW_STAMPS)/route.hash | $(CTS_ODB)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(@:.odb=.sdc)
 
 # The ECO reads the routed database, repairs timing on extracted parasitics, routes the changed
-# nets, adds the filler cells and writes the flow's 5_route database. It runs twice, the second time on a
-# fresh extraction of the first round's result, because the rerouted nets come out slower than the
-# estimates that the first round repaired against (run V). The first round re-balances the clock trees, the
-# second trims the re-balance pads that came out late and repairs setup to a margin.
+# nets, adds the filler cells and writes the flow's 5_route database. It runs three times, each round on a
+# fresh extraction of the one before, because the rerouted nets come out slower than the estimates that a
+# round repaired against (run V). The first round re-balances the clock trees, the second trims the re-balance
+# pads that came out late, and the last two repair setup to a margin.
 eco: $(ECO_ODB)
 $(ECO_ODB): $(FLOW_STAMPS)/eco.hash | $(ROUTED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_FROM=5_2_route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FROM=5_2_route ECO_TO=5_3_eco \
 	  ECO_CLOCK=rebalance ECO_SETUP_MARGIN=0
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract ECO_FROM=5_3_eco
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_FROM=5_3_eco ECO_TO=5_route \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_FROM=5_3_eco ECO_TO=5_5_eco \
 	  ECO_CLOCK=trim ECO_SETUP_MARGIN=0.15
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract ECO_FROM=5_5_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_FROM=5_5_eco ECO_TO=5_route \
+	  ECO_CLOCK=none ECO_SETUP_MARGIN=0.15
 	$(ORFS) do-5_route.sdc
 	$(call keep_stage,5_route,$@)
 
