@@ -183,11 +183,11 @@ case from that run.
        on placement parasitics only.
      - high
      - Regional trees of our own with four buffer stages to every flop, the long clock nets at twice the
-       width and spacing, and a re-balance of every tree on the routed parasitics at the head of the ECO.
-     - ``scripts/clock_check``, release run AA: skew 0.562 ns passes, insertion 2.753 ns at the slow corner
-       misses at a leaf of the acquisition tree behind a re-balance pad on a long tree net. On run Z's
-       databases the same ECO gave 2.608 ns and 0.500 ns (trial Z4). The finding stays *open* for the
-       insertion delay
+       width and spacing, a re-balance of every tree on the routed parasitics at the head of the ECO, and a
+       trim in the ECO's second round of the re-balance pads that came out late.
+     - ``scripts/clock_check``, release run AB: insertion 2.607 ns and skew 0.497 ns at the slow corner
+       pass. Release run AA, before the trim, missed insertion at 2.753 ns behind a re-balance pad on a
+       long tree net, and the trim took that layout to 2.525 ns (trial AA1). Closed
    * - L2
      - Setup misses by 1.149 ns at the slow corner (587 endpoints), from the slicer to the lanes' error
        copies under 0.93 ns of clock skew.
@@ -197,48 +197,52 @@ case from that run.
      - ``signoff`` slack, run W: -0.643 ns through the ECO's sg13g2_buf_1 fanout buffers; run X, with
        them set to sg13g2_buf_8: -0.166 ns, 56 endpoints; run Y, with two ECO rounds and weak drivers
        buffered: -0.142 ns, 39 endpoints; release run Z: -0.174 ns, 31 endpoints; release run AA, with
-       drivers on failing paths buffered: -0.086 ns, 28 endpoints. The finding stays *open*
+       drivers on failing paths buffered: -0.086 ns, 28 endpoints; release run AB, with a 0.15 ns margin
+       in the second round: -0.225 ns, 7 endpoints at the lane adder. A third ECO round met setup on run
+       AA's layout (+0.044 ns, trial AA2) and gave -0.147 ns on run AB's (trial AB1). The finding stays
+       *open*
    * - L3
      - In shift, the clk_ring flops clock about 2 ns ahead of the register bank's synchronizers, so hold
        misses by 1.266 ns and port skew on scan_clk is 1.741 ns against 1.2 ns.
      - high
      - The clk_ring tree is padded to the regional trees' arrival at the clock-tree stage and again in the
        ECO.
-     - ``signoff`` slack and clocks, runs Q, R, S, W, Z and AA
+     - ``signoff`` slack and clocks, runs Q, R, S, W, Z, AA and AB
    * - L4
      - The symbol-buffer SRAM inputs slew up to 1.89 ns (limit 0.595 ns) and their outputs drive up to
        228 fF (limit 64 fF), because the capture registers and input drivers sat up to 880 um away.
      - high
      - ``flow/sram_pins.tcl`` moves each capture register and single-load driver in front of its pin, and
        buffers shared drivers at the pin, right after global placement and before the chains are stitched.
-     - ``signoff`` electrical, runs R, S, W and AA (no SRAM pin over its limits); placed run O. In run Z
+     - ``signoff`` electrical, runs R, S, W, AA and AB (no SRAM pin over its limits); placed run O. In run Z
        six outputs of the symbol buffer's SRAMs drove up to 343 fF, because the ECO's design repair sized
        their capture registers up and the legaliser moved them up to 215 um away. Since 0d52f9e the ECO
-       buffers those registers' long outputs and sets a moved pin cell back (run AA: 10.4 fF worst)
+       buffers those registers' long outputs and sets a moved pin cell back (run AA: 10.4 fF worst, run AB:
+       9.2 fF)
    * - L5
      - LVS finds one short between two nets of the equalizer, at two Via1 cuts 0.22 um apart that the
        extraction merges into one contact.
      - high
      - The detailed router keeps cuts of different nets 0.23 um apart on Via1 to Via4.
-     - ``signoff`` lvs, runs Q, S, W, Z and AA (clean)
+     - ``signoff`` lvs, runs Q, S, W, Z, AA and AB (clean)
    * - L6
      - Ten nets break the antenna ratio after the ECO reroutes them.
      - medium
      - The ECO repeats antenna repair and detailed routing until the check is clean, up to five rounds.
-     - ``signoff`` antenna, runs Q, R, S, W, Z and AA
+     - ``signoff`` antenna, runs Q, R, S, W, Z, AA and AB
    * - L7
      - Yosys stops on the final netlist, where a scan-enable tap net and its buffer share a name, so the
        gate-level bench, equivalence, crossings, power and IR never ran. The clock-pad cells' supply pins
        are left open.
      - high
      - The tap nets are named apart, and the trunk and pad cells are connected to the supplies when placed.
-     - ``signoff`` gatesim, equiv, rtl, structure, crossings, power, ir and grid, runs Q, R, S, W, Z and
-       AA
+     - ``signoff`` gatesim, equiv, rtl, structure, crossings, power, ir and grid, runs Q, R, S, W, Z, AA
+       and AB
    * - L8
      - ``runs/signoff.csv`` is never written, so the record check cannot hold later runs.
      - low
      - ``make signoff`` passes ``SIGNOFF_FLAGS`` to the command, and the release run used ``--record``.
-     - ``runs/signoff.csv`` from run W, renewed by runs Z and AA
+     - ``runs/signoff.csv`` from run W, renewed by runs Z, AA and AB
    * - L9
      - Hold is repaired with a margin of 0.12 ns at the clock-tree stage, because the register that the port
        budgets count from depends on the corners loaded.
@@ -246,8 +250,8 @@ case from that run.
      - None at the clock-tree stage. The ECO repairs hold at the flow's 0.05 ns on the re-balanced trees,
        and puts a delay cell in front of each scan input's first flop whose functional hold slack is under
        0.10 ns, since the shift mode sees those flops 15 ps later (657f6ca).
-     - Run W missed hold by 9 and 24 ps from ``scan_in[0]`` at the fast corner; runs Z and AA meet hold
-       in both modes (+0.045 and +0.055 ns worst). *Open* for the tree stage's margin of 0.12 ns
+     - Run W missed hold by 9 and 24 ps from ``scan_in[0]`` at the fast corner; runs Z, AA and AB meet
+       hold in both modes (+0.045, +0.055 and +0.059 ns worst). *Open* for the tree stage's margin of 0.12 ns
    * - L10
      - One register drives the enables of three gates, and the register bank's gate is driven through an
        inverter.
@@ -259,4 +263,4 @@ case from that run.
      - The routed picture in ``runs/`` is uniform grey and shows nothing of the placement.
      - low
      - ``scripts/layout_picture.py`` colours the cells by unit and marks the trunk, gates and taps.
-     - ``runs/minerva_dem_place.png`` and ``runs/minerva_dem_final.png``, run AA
+     - ``runs/minerva_dem_place.png`` and ``runs/minerva_dem_final.png``, run AB

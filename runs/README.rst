@@ -296,6 +296,34 @@ cell area and utilization that ``signoff`` reads from the final database.
      - 0
      - 0, LVS clean
      - 1,360,649 (standard cells)
+   * - AA1, AA2
+     - 5a32a2b's ECO, then a third round of 6e4640a, on run AA's routed database
+     - ECO trials, ``signoff --only slack,electrical,clocks`` (5 threads)
+     - -0.024 (AA1), +0.044 (AA2) signed off
+     - -0.045 (AA1), 0.0 (AA2)
+     - +0.055
+     - not run
+     - not run
+     - not read
+   * - AB
+     - 5a32a2b clean clone, empty build
+     - release run 1.3, ``make signoff`` with ``--record`` (10 threads, 8 sign-off jobs) and
+       ``signoff run --release`` beside it (6 jobs)
+     - -0.225 signed off
+     - -0.60 signed off
+     - +0.059 (func and shift, fast corner)
+     - 0
+     - 0, LVS clean
+     - 1,358,982 (standard cells)
+   * - AB1, AB2
+     - a third round of 6e4640a on run AB's ECO result, with the full move set (AB1) and by sizing alone (AB2)
+     - ECO trials, ``signoff --only slack,electrical,clocks`` (5 threads)
+     - -0.147 (AB1), -0.150 (AB2) signed off
+     - -0.27 (AB1), -0.22 (AB2)
+     - +0.059
+     - not run
+     - not run
+     - not read
 
 Records:
 
@@ -326,7 +354,9 @@ Records:
   databases.
 - ``release_aa.rst``: run AA, the release run of 1.2, with the capture register buffers of the ECO, and
   trial Z4 of that ECO on run Z's databases.
+- ``release_ab.rst``: run AB, the release run of 1.3, with the clock trim and setup margin of the ECO, and
+  the trials AA1, AA2, AB1 and AB2 of the ECO's second and third rounds.
 
-``minerva_dem_place.png`` is the placed layout of run AA (``make picture``), and
+``minerva_dem_place.png`` is the placed layout of run AB (``make picture``), and
 ``minerva_dem_final.png`` its final layout (``make picture PICTURE_STAGE=final``), with the cells coloured by
 unit and the trunk, gates and taps marked.
