@@ -355,7 +355,8 @@ In run AB the re-balance aimed all trees at 2.369 ns on the routed parasitics be
 on 182 nets, and the trim of the second round took 96 of them out against a target of 2.289 ns. The widest
 trees (symbol buffer and acquisition) still spread by 0.39 ns at the slow corner, against 0.15 ns in the
 split, because the trim only takes pads out and the early branches stay early. The total skew (0.497 ns)
-and the insertion delay (2.607 ns) meet their limits. In run AA, before the trim, the acquisition tree
+and the insertion delay (2.607 ns) meet their limits, though the insertion delay takes 0.06 ns of the
+0.15 ns reserve. In run AA, before the trim, the acquisition tree
 spread by 0.556 ns, and its latest leaf missed the insertion limit at 2.753 ns behind
 ``clock_pad_rebalance_8``. On run AA's routed database the ECO with the trim reached 2.525 ns and 0.326 ns of
 skew (trial AA1 in the record Run AB: release 1.3, section Trials).

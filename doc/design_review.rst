@@ -187,7 +187,8 @@ case from that run.
        trim in the ECO's second round of the re-balance pads that came out late.
      - ``scripts/clock_check``, release run AB: insertion 2.607 ns and skew 0.497 ns at the slow corner
        pass. Release run AA, before the trim, missed insertion at 2.753 ns behind a re-balance pad on a
-       long tree net, and the trim took that layout to 2.525 ns (trial AA1). Closed
+       long tree net, and the trim took that layout to 2.525 ns (trial AA1). Closed for the limits, though
+       run AB's insertion delay takes 0.06 ns of the budget's 0.15 ns reserve
    * - L2
      - Setup misses by 1.149 ns at the slow corner (587 endpoints), from the slicer to the lanes' error
        copies under 0.93 ns of clock skew.

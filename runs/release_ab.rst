@@ -163,7 +163,7 @@ pending rows of 5a32a2b, whose setup row carries run AA's figures.
      - +0.150
      - -0.225 (7 endpoints, TNS -0.604)
      - +0.059
-     - see the own scripts
+     - 2.607, 0.497
    * - AB1
      - a third round of 6e4640a on run AB's result
      - +0.105
