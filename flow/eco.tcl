@@ -222,8 +222,8 @@ dict for {name location} $path_nets {
 utl::info FLW 957 "ECO: $path_buffers drivers over 0.6 ns of slew on failing setup paths buffered"
 # The later rounds repair setup to a margin. The ECO's own timing has read better than the sign-off's on the
 # final layout: +0.004 against -0.086 ns in run AA, +0.001 against -0.197 ns in trial Z4 and +0.003 against
-# -0.142 ns in run Y, since its changed nets are timed without wires until they are routed. On a fresh
-# extraction it reads as the sign-off does (-0.024 ns in both, trial AA1).
+# -0.142 ns in run Y, probably because its changed nets are timed without wires until they are routed. On a
+# fresh extraction it reads as the sign-off does (-0.024 ns in both, trial AA1).
 repair_timing -setup -sequence "unbuffer,sizeup,swap,clone" -setup_margin $::env(ECO_SETUP_MARGIN) \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

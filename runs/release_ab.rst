@@ -118,8 +118,9 @@ Causes
   (``near_q[106]``, ``near_q[110]``, ``near_i[107]``, ``near_i[79]``, ``near_q[104]`` among them), the class
   of runs Y and Z. The worst path ends in an sg13g2_xnor2_1 that drives an sg13g2_buf_8, which carries the
   sum 140 fF of wire to the lane adder. The second round's own timing read +0.150 ns after its repair, and
-  the sign-off reads -0.225 ns. That round took 96 re-balance pads out and swapped pins on 103 cells, and
-  the nets that it changed are timed without wires until they are routed again.
+  the sign-off reads -0.225 ns. That round took 96 re-balance pads out and swapped pins on 103 cells. The
+  likely cause of the gap is that the nets it changed are timed without wires until they are routed again.
+  Trial AB2 narrowed the gap but did not settle the cause.
 - **Clock insertion, closed.** ``scripts/clock_check`` reads 2.607 ns against 2.7 ns. The trim took out 96
   pads whose branches arrived late, and the skew is 0.497 ns. The widest trees still spread by 0.39 ns
   within themselves, against the 0.15 ns of the split.
