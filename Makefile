@@ -16,7 +16,7 @@ cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 
 model-test:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_netlist_order.py
 
 # RTL SIGN-OFF GROUPS
 .PHONY: bench

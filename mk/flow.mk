@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage runs again when the hash of its inputs changes. Each hash also covers the hash of the stage before
 # it, so a change of content ripples down while a new date alone does nothing. The database of the stage before
 # is only an order-only prerequisite for the same reason.
-SYNTH_INPUTS = $(RTL_FILES) constraints/minerva_dem_func.sdc flow/config.mk flow/synth.mk
+SYNTH_INPUTS = $(RTL_FILES) constraints/minerva_dem_func.sdc flow/config.mk flow/synth.mk flow/netlist_order.py
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash flow/floorplan.mk flow/floorplan.py flow/make_tracks.tcl \
   flow/fastroute.tcl flow/pdn.tcl flow/post_floorplan.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl \
@@ -74,7 +74,9 @@ FORCE:
 
 synth: $(SYNTH_ODB)
 $(SYNTH_ODB): $(FLOW_STAMPS)/synth.hash
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+	$(FLOW_PYTHON) flow/netlist_order.py $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) do-1_synth
 	GATE_CHECK_ODB=$(FLOW_RESULTS)/1_synth.odb openroad -no_init -no_splash -exit -threads 1 scripts/gate_enable_check.tcl
 	@mkdir -p $(dir $@)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST)
