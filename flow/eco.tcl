@@ -5,14 +5,25 @@ load_design $stage.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # Each corner reads the extracted network at the sign-off's capacitance scale.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_$corner.spef
+proc read_extraction {stage} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_$corner.spef
+  }
 }
+read_extraction $stage
 
 puts "ECO before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# The third and fourth rounds are left out once setup and hold are met on the fresh extraction, which reads
+# as the sign-off does in the functional mode.
+if {$::env(ECO_CLOCK) in {skew none} && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  utl::info FLW 961 "ECO: setup and hold met on the extraction of $stage, round left out"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb
+  exit
+}
 
 # The second round starts from a filled database.
 if {[llength [get_cells -quiet -filter "ref_name =~ sg13g2_fill_*"]]} {
@@ -37,6 +48,36 @@ proc instance_state {} {
 }
 set before [instance_state]
 
+# Signal nets of every instance that is new, gone, moved or resized since the snapshot, or with added_only,
+# of every instance that is new or gone.
+proc changed_nets {before after {added_only 0}} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach name [dict keys $before] {
+    if {![dict exists $after $name]} {
+      foreach net_name [lindex [dict get $before $name] end] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed $net_name $net
+        }
+      }
+    }
+  }
+  foreach name [dict keys $after] {
+    if {[dict exists $before $name] && ($added_only || [dict get $before $name] eq [dict get $after $name])} {
+      continue
+    }
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  return $changed
+}
+
 # WIDE CLOCK NETS
 # Incremental detailed routing left 27 of the wide clock nets open where the ECO had rerouted them or added
 # antenna diodes (run R), so every net with a non-default rule is routed again at the default width.
@@ -51,13 +92,35 @@ foreach net [[ord::get_db_block] getNets] {
 # REPAIR
 global_route -start_incremental
 # The first round pads the trees anew on the routed parasitics, and the second trims the pads that came out
-# late on the first round's extraction. The third leaves the clocks alone.
+# late on the first round's extraction. The third pads the leaves of registers that miss setup where they
+# have room (useful skew), and the fourth leaves the clocks alone.
 switch $::env(ECO_CLOCK) {
   rebalance { source [file join [file dirname [info script]] clock_rebalance.tcl] }
   trim { source [file join [file dirname [info script]] clock_trim.tcl] }
+  skew { source [file join [file dirname [info script]] clock_skew.tcl] }
   none {}
   default { utl::error FLW 947 "ECO: unknown clock step '$::env(ECO_CLOCK)'" }
 }
+
+# PARASITICS OF THE REPAIRS
+# The repairs re-estimate each net that they change. With the extraction alone they had no estimate to take
+# and fell back on the library's wire-load model (EST-0027), which gives such a net almost no wire: on run
+# AB's final layout a setup repair at a 0.15 ns margin then read +0.038 ns, and -0.070 ns with a placement
+# estimate, from the same -0.225 ns of the sign-off. So every net is estimated from the placement here, the
+# extraction is read again over it, and the nets of the pads that the clock step added or removed keep the
+# estimate, since their extracted networks no longer match their pins. The estimate also clears the state that the filler removal
+# and the clock step leave, in which the repairs stop with EST-0104 (trial AB4).
+estimate_parasitics -placement
+read_extraction $stage
+set clock_changed [changed_nets $before [instance_state] 1]
+dict for {name net} $clock_changed {
+  set sta_net [get_nets -quiet $name]
+  if {[llength $sta_net] != 1} {
+    utl::error FLW 966 "ECO: the timer finds no net $name to estimate"
+  }
+  est::estimate_parasitic_net $sta_net
+}
+utl::info FLW 965 "ECO: [dict size $clock_changed] nets of the clock step's pads take the placement estimate"
 
 # Antenna diodes of the router take a ninth load on some nets, whose fanout repair then hangs most of the
 # loads on one sg13g2_buf_1. The kit's slew limit of 2.5 ns passes such a buffer on a 300 fF net (1.9 ns of
@@ -154,7 +217,7 @@ foreach port {clk_core clk_ring scan_clk} {
     set inst [$iterm getInst]
     if {[$inst isDoNotTouch] || ![regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} continue
     utl::info FLW 959 "ECO: [$inst getName] on $port set from [[$inst getMaster] getName] to sg13g2_buf_8"
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    replace_cell [$inst getName] sg13g2_buf_8
     incr port_buffers
   }
 }
@@ -195,17 +258,19 @@ utl::info FLW 951 "ECO: $weak_buffers nets over 1.25 ns of slew buffered at thei
 # WEAK DRIVERS ON FAILING PATHS
 # A cell of the smallest size with no larger master can sit on a failing path under 1.25 ns of slew: run Y's
 # worst path lost 0.67 ns at an sg13g2_a221oi_1 on 46 fF (0.97 ns of slew), which no step above touched. Each
-# driver on a failing setup path whose output slews over 0.6 ns, other than a buffer, an inverter or a flop,
-# gets an sg13g2_buf_4 at its output. As a third round on run Y's database this took setup from -0.142 to
-# -0.112 ns (TNS -2.57 to -0.68 ns) with three buffers (trial Y4).
+# driver on a setup path under the round's margin whose output slews over 0.4 ns, other than a buffer, an
+# inverter or a flop, gets an sg13g2_buf_4 at its output. As a third round on run Y's database a bar of 0.6 ns
+# took setup from -0.142 to -0.112 ns (TNS -2.57 to -0.68 ns) with three buffers (trial Y4). Run AB's worst
+# path ends in an sg13g2_xnor2_1 that slews 0.50 ns on 37 fF and takes 0.45 ns, under that bar.
 set path_nets [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_SETUP_MARGIN)] {
   foreach pin [[$path_end path] pins] {
     if {[get_property $pin direction] ne "output"} continue
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {[regexp {^sg13g2_(buf|inv|dlygate|.*df|dl)} $master] || [string match RM_* $master]} continue
-    if {[get_property $pin slew_max] < 0.6} continue
+    if {[get_property $pin slew_max] < 0.4} continue
     set name [get_full_name [get_nets -of_objects $pin]]
     set db_net [[ord::get_db_block] findNet $name]
     if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net isSpecial]} continue
@@ -219,11 +284,12 @@ dict for {name location} $path_nets {
     -buffer_name path_driver_buffer -net_name path_driver_net
   incr path_buffers
 }
-utl::info FLW 957 "ECO: $path_buffers drivers over 0.6 ns of slew on failing setup paths buffered"
-# The later rounds repair setup to a margin. The ECO's own timing has read better than the sign-off's on the
-# final layout: +0.004 against -0.086 ns in run AA, +0.001 against -0.197 ns in trial Z4 and +0.003 against
-# -0.142 ns in run Y, probably because its changed nets are timed without wires until they are routed. On a
-# fresh extraction it reads as the sign-off does (-0.024 ns in both, trial AA1).
+utl::info FLW 957 "ECO: $path_buffers drivers over 0.4 ns of slew on setup paths under the margin buffered"
+# The later rounds repair setup to a margin. Before the placement estimate above, the ECO's own timing read
+# better than the sign-off's on the final layout: +0.004 against -0.086 ns in run AA, +0.001 against -0.197 ns
+# in trial Z4, +0.150 against -0.225 ns in run AB, because the nets that the repair changed were timed by the
+# wire-load model. On a fresh extraction it reads as the sign-off does (-0.024 ns in both in trial AA1, and
+# -0.225 ns in both on run AB's final layout).
 repair_timing -setup -sequence "unbuffer,sizeup,swap,clone" -setup_margin $::env(ECO_SETUP_MARGIN) \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -320,32 +386,9 @@ check_placement -verbose
 
 # WIRES OF CHANGED NETS
 set after [instance_state]
-set touched [dict create]
+set touched [changed_nets $before $after]
 foreach net $unwidened {
   dict set touched [$net getName] $net
-}
-set block [ord::get_db_block]
-foreach name [dict keys $before] {
-  if {![dict exists $after $name]} {
-    foreach net_name [lindex [dict get $before $name] end] {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched $net_name $net
-      }
-    }
-  }
-}
-foreach name [dict keys $after] {
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
-  }
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
 }
 puts "ECO: [expr {[dict size $after] - [dict size $before]}] new instances, [dict size $touched] nets rerouted"
 dict for {name net} $touched {

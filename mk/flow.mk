@@ -48,7 +48,7 @@ CTS_INPUTS = $(FLOW_STAMPS)/place.hash flow/cts.mk flow/clock_cells.tcl flow/clo
   flow/clock_balance.tcl flow/post_cts.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.hash flow/route.mk flow/global_route.tcl flow/detail_route.tcl
 ECO_INPUTS = $(FLOW_STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl flow/clock_rebalance.tcl flow/clock_trim.tcl \
-  flow/clock_pads.tcl flow/clock_cells.tcl
+  flow/clock_pads.tcl flow/clock_skew.tcl flow/clock_cells.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco.hash scripts/power_sources.py
 
 define stage_hash
@@ -108,10 +108,12 @@ $(ROUTED_ODB): $(FLOW_STAMPS)/route.hash | $(CTS_ODB)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(@:.odb=.sdc)
 
 # The ECO reads the routed database, repairs timing on extracted parasitics, routes the changed
-# nets, adds the filler cells and writes the flow's 5_route database. It runs three times, each round on a
+# nets, adds the filler cells and writes the flow's 5_route database. It runs four times, each round on a
 # fresh extraction of the one before, because the rerouted nets come out slower than the estimates that a
 # round repaired against (run V). The first round re-balances the clock trees, the second trims the re-balance
-# pads that came out late, and the last two repair setup to a margin.
+# pads that came out late and repairs setup to a margin, the third pads the clock leaves of registers that
+# still miss setup where they have room (useful skew), and the third and fourth repair setup to the same
+# margin. Those two are left out where the extraction of the round before already meets setup and hold.
 eco: $(ECO_ODB)
 $(ECO_ODB): $(FLOW_STAMPS)/eco.hash | $(ROUTED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_FROM=5_2_route
@@ -121,7 +123,10 @@ $(ECO_ODB): $(FLOW_STAMPS)/eco.hash | $(ROUTED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_FROM=5_3_eco ECO_TO=5_5_eco \
 	  ECO_CLOCK=trim ECO_SETUP_MARGIN=0.15
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract ECO_FROM=5_5_eco
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_FROM=5_5_eco ECO_TO=5_route \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_FROM=5_5_eco ECO_TO=5_6_eco \
+	  ECO_CLOCK=skew ECO_SETUP_MARGIN=0.15
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_extract ECO_FROM=5_6_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco ECO_FROM=5_6_eco ECO_TO=5_route \
 	  ECO_CLOCK=none ECO_SETUP_MARGIN=0.15
 	$(ORFS) do-5_route.sdc
 	$(call keep_stage,5_route,$@)

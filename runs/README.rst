@@ -325,37 +325,30 @@ cell area and utilization that ``signoff`` reads from the final database.
      - not run
      - not read
 
-Records:
+Records, by title (each record names its runs, the cause it found and the figures before and after):
 
-- ``sizing.rst``: cell counts at the first synthesis and the choice of
-  MAC_LANES.
-- ``place_b.rst``: unrepaired against repaired placed timing.
-- ``place_c.rst``: Booth multipliers and timing repair in the place stage.
-- ``place_d.rst``: fused lane products and repair without rebuffering.
-- ``place_e.rst``: DFE update stage and fused LMS products.
-- ``cts_f.rst``: a first look at the stock clock tree on run D's placement.
-- ``cts_g.rst``: the planned clock trunk and padded regional trees.
-- ``place_h.rst``: the west routing corridor and global-route overflow.
-- ``route_j.rst``: runs J and M, the first passes through routing, GDS and the whole sign-off, and the
-  cause of run M's LVS short.
-- ``place_j.rst``: weak drivers on the long lane nets, a slew limit in the place stage that was
-  tried in run K and withdrawn, and the carry-save western lane products of run L.
-- ``place_o.rst``: the registers and drivers of the SRAM pins placed in front of them, against
-  run N's placement.
-- ``clock_t.rst``: run T, the regional trees of our own and the routed re-balance, tried on run N's
-  databases.
-- ``route_q.rst``: runs Q, R and S, the trees of our own, the SRAM pin cells and the wide clock nets
-  through sign-off.
-- ``place_u.rst``: run U, the fanout trees of the timing-driven placement.
-- ``eco_v.rst``: run V, the ECO on the sign-off's parasitics and its design repair.
-- ``release_w.rst``: run W, the release run of 1.0, and run X, the ECO of 4688544 on its databases.
-- ``eco_y.rst``: run Y, the ECO of 9018660 on run W's databases, and the third-round trials Y3 and Y4.
-- ``release_z.rst``: run Z, the release run of 1.1, and the trials ZT and Z2 of the ECO of f373af6 on its
-  databases.
-- ``release_aa.rst``: run AA, the release run of 1.2, with the capture register buffers of the ECO, and
-  trial Z4 of that ECO on run Z's databases.
-- ``release_ab.rst``: run AB, the release run of 1.3, with the clock trim and setup margin of the ECO, and
-  the trials AA1, AA2, AB1 and AB2 of the ECO's second and third rounds.
+- Cell count and MAC lanes
+- Placed run B: unrepaired timing against repaired timing
+- Placed run C: Booth multipliers and repair in the place stage
+- Placed run D: fused lane products and repair without rebuffering
+- Placed run E: DFE update stage and fused LMS products
+- Run F: stock clock tree on the placement of run D
+- Run G: clock trunk and padded regional trees
+- Run H: west routing corridor (and global-route overflow)
+- Runs J and M: first passes to GDS and sign-off (and the cause of run M's LVS short)
+- Runs J and K: weak drivers on long lane nets (a slew limit in the place stage tried in run K and withdrawn,
+  and the carry-save western lane products of run L)
+- Run O: cells at the SRAM pins
+- Run T: regional trees of our own (with the routed re-balance, tried on run N's databases)
+- Runs Q, R and S: the regional trees of our own through sign-off (with the SRAM pin cells and the wide
+  clock nets)
+- Run U: fanout trees of the timing-driven placement
+- Run V: the ECO on the sign-off's parasitics
+- Run W: release 1.0 (and run X, the ECO of 4688544 on its databases)
+- Run Y: the ECO of 9018660 on run W's routed database (and the third-round trials Y3 and Y4)
+- Run Z: release 1.1 (and the trials ZT and Z2)
+- Run AA: release 1.2 (and trial Z4)
+- Run AB: release 1.3 (and the trials AA1, AA2, AB1 and AB2)
 
 ``minerva_dem_place.png`` is the placed layout of run AB (``make picture``), and
 ``minerva_dem_final.png`` its final layout (``make picture PICTURE_STAGE=final``), with the cells coloured by
