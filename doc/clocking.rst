@@ -23,9 +23,10 @@ The clock-tree stage (``make cts``) builds the trunk and the trees from the plac
   repairs setup and hold at both corners.
 
 The ECO stage begins with ``flow/clock_rebalance.tcl``, which pads the trees again on the extracted parasitics
-of the routed layout, and its second round trims those pads with ``flow/clock_trim.tcl``.
-``flow/clock_cells.tcl`` holds the net queries, the buffer insertion and the tree walks that these scripts
-share, and ``flow/clock_pads.tcl`` the root search and pad removal of the two ECO steps. Cells are found by query (the gates by master and by their ``u_gate_NAME`` instance
+of the routed layout. Its second round trims those pads with ``flow/clock_trim.tcl``, and its third pads
+single leaf nets for setup with ``flow/clock_skew.tcl``. ``flow/clock_cells.tcl`` holds the net queries, the
+buffer insertion and the tree walks that these scripts share, and ``flow/clock_pads.tcl`` the root search and
+pad removal of the ECO steps. Cells are found by query (the gates by master and by their ``u_gate_NAME`` instance
 path, the mux through the clk_core port), and the trunk script stops with an error if the gates, the mux or
 the ``-clk_nets`` list differ from the tap table below.
 
@@ -193,6 +194,16 @@ re-balance on a fresh extraction of the first round's layout (``flow/clock_trim.
 latest flop below no re-balance pad. A pad comes out where its branch arrives more than 0.075 ns after the
 target and every leaf net of the branch, without the pad's measured delay, still arrives within 0.075 ns of
 it. The window is half of the 0.15 ns split within a tree.
+
+The third ECO round pads single leaf nets for setup (useful skew, ``flow/clock_skew.tcl``). On run AB's
+final layout the worst setup endpoints were lane adder registers whose leaf nets arrived about 0.1 ns before
+the lanes that launch into them. A leaf net whose registers miss setup at their data pins gets pads at its
+loads for the setup that it lacks up to the round's margin, but never for more than its room. The room is
+the least of three: the setup slack of the paths that its registers launch, above the margin; their hold
+slack above the flow's hold margin, with a pad taken at 0.6 of its slow-corner delay at the fast corner;
+and the time to the latest sink of all trees. The pads therefore raise neither the insertion delay nor the
+skew. Leaves with an SRAM, and the clk_ring tree, are left alone. The worst leaf goes first, and the slacks
+are read again after each one.
 
 Arrivals
 --------

@@ -9,8 +9,8 @@ source [file join [file dirname [info script]] clock_pads.tcl]
 # the worst leaf first, for the setup that it lacks up to the margin, and never for more than the room: the
 # setup slack of the paths that its registers launch above the margin, their hold slack above the hold margin
 # (a pad's delay at the fast corner taken as fast_share of its delay at the slow one), and the time to the
-# latest sink of all trees, so that neither the insertion delay nor the skew grows. A leaf with an SRAM keeps
-# its place. Slacks are read again after each leaf, since its pads change the slack of its neighbours.
+# latest sink of all trees, so that neither the insertion delay nor the skew grows. A leaf with an SRAM or a
+# register on a port path keeps its place. Slacks are read again after each leaf, since its pads change the slack of its neighbours.
 set fast_share 0.6
 set skew_delays {sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.29 sg13g2_buf_2 0.15}
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -49,6 +49,20 @@ proc skew_sinks {net} {
   return $sinks
 }
 
+# Registers on port paths keep their clock: sign-off holds them within 300 ps of the mean arrival (clocks
+# check), and the port budgets count from that mean. They are the registers that a data input reaches and
+# those that reach an output; the scan enable, the scan mode and the resets reach every register and are
+# left out, as are the clocks.
+set port_registers [dict create]
+set held_ports {scan_clk scan_mode scan_enable rst_core_n rst_ring_n}
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] { get_full_name $port }] \
+  "^([join $held_ports |])$"]
+foreach cell [concat [get_fanout -from [get_ports $data_inputs] -endpoints_only -only_cells] \
+                [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+utl::info FLW 967 "useful skew: [dict size $port_registers] registers on port paths keep their clock"
+
 sta::worst_slack_cmd max
 set leaves {}
 set latest_all 0.0
@@ -59,7 +73,8 @@ dict for {unit root} [rebalance_roots] {
     set late [tcl::mathfunc::max {*}[lmap iterm $sinks { balance_arrival $iterm $corner }]]
     set latest_all [expr {max($latest_all, $late)}]
     set srams [lmap iterm $sinks { expr {[[[$iterm getInst] getMaster] isBlock]} }]
-    if {$unit eq "ring" || [lsearch $srams 1] >= 0} continue
+    set ported [lmap iterm $sinks { dict exists $port_registers [[$iterm getInst] getName] }]
+    if {$unit eq "ring" || [lsearch $srams 1] >= 0 || [lsearch $ported 1] >= 0} continue
     set setup [lindex [skew_leaf_slacks $sinks] 0]
     if {$setup < 0} { lappend leaves [list $setup $net $late] }
   }
