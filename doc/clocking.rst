@@ -151,10 +151,19 @@ Regional trees
 ``flow/clock_tree.tcl`` builds each tree from the leaves up. The flops of a gate are halved across the longer
 side of their bounding box until each group holds eight at most (the fanout limit of the kit) and spans at
 most 100 um in half perimeter. Each group gets an sg13g2_buf_8 at its middle. The leaf buffers are grouped in
-the same way within 400 um and then within 1,200 um, with each group behind an sg13g2_buf_16, and the top
-stage takes as few groups as the fanout allows. Each flop is therefore four buffer stages below its root
-buffer. The SRAMs of the symbol and LLR buffers have a separate branch of two stages, with a leaf buffer for
-the SRAMs within 200 um and one buffer above it.
+the same way within 400 um and then within 1,200 um, with each group behind an sg13g2_buf_16. The top stage
+takes as few groups as the fanout allows, and more while one of them spans over 1,200 um. A buffer of the top
+two stages, and a root buffer, drives each load that sits over 600 um away through a repeater (an
+sg13g2_buf_16 at the midpoint). Each flop is therefore four buffer stages below its root buffer, or five
+behind a repeater. The SRAMs of the symbol and LLR buffers have a separate branch of two stages, with a leaf
+buffer for the SRAMs within 200 um and one buffer above it.
+
+The span bound on the top stage and the repeaters came after run AC. There a single top buffer of the east
+always-on tree, at x = 1,435 um, drove its six third-stage buffers from x = 592 to 2,183 um. The farthest of
+them arrived 0.43 ns after it on the routed layout, and the east port's registers set the re-balance target
+at 2.678 ns, against 2.369 ns in run AB. On run AC's placement the clock-tree stage then reached the flops at
+up to 2.582 ns on placement parasitics, against 2.983 ns before (on_east: 2.452 against 2.983 ns), with six
+repeaters and 911 hold buffers in place of 618 (trial AC1).
 
 The stock tree builder made binary trees with a buffer every 200 um, 13 stages deep for the equalizer, and
 reached the flops at 2.29 to 3.22 ns on the routed layout of run N. The trials that led to the spans above are

@@ -28,6 +28,19 @@ proc tree_divide {items count} {
     [tree_divide [lrange $sorted $cut end] [expr {$count - $first}]]
 }
 
+# The largest half perimeter of the groups' bounding boxes.
+proc tree_span_max {groups} {
+  set widest 0
+  foreach group $groups {
+    set xs [lmap item $group { lindex $item 1 }]
+    set ys [lmap item $group { lindex $item 2 }]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set widest [expr {max($widest, $span)}]
+  }
+  return $widest
+}
+
 proc tree_centre {items} {
   set count [llength $items]
   list [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / $count}] \
@@ -45,7 +58,14 @@ proc tree_build {name net items spans} {
     set index 0
     set inputs {}
     if {$level == [llength $spans]} {
-      set groups [tree_divide $items [expr {([llength $items] + $::tree_fanout - 1) / $::tree_fanout}]]
+      # The top stage takes more groups while one of them spans more than the stage below (run AC: one
+      # sg13g2_buf_16 at x = 1,435 um drove the six third-stage buffers of the east always-on tree, from
+      # x = 592 to 2,183 um, and the far ones arrived 0.43 ns after it on the routed layout).
+      set count [expr {([llength $items] + $::tree_fanout - 1) / $::tree_fanout}]
+      set groups [tree_divide $items $count]
+      while {$count < $::tree_fanout && [tree_span_max $groups] > [lindex $spans end-1]} {
+        set groups [tree_divide $items [incr count]]
+      }
     } else {
       set groups [tree_split $items $span]
     }
@@ -106,6 +126,31 @@ foreach inst [$block getInsts] {
   utl::info FLW 932 "clock tree: $unit, [llength $flops] flops in $branches branches, [llength $srams] SRAMs"
 }
 
+# REPEATERS
+# A buffer of the top two stages whose load sits more than repeat_um away (Manhattan) drives it through a
+# repeater at the midpoint, so that no tree wire runs much past that length; with the run AC wire above the
+# delay of a net grows with the square of its length.
+set repeat_um 600
+set repeaters 0
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {![regexp {^clk_(tree_\w+_[34]_\d+|[a-z_]+)$} [$net getName]] || [$net getSigType] ne "CLOCK"} continue
+  set driver [clock_driver $net]
+  if {$driver eq "" || [lsearch -exact $::tree_buffers [$driver getInst]] < 0 && \
+      ![string match clock_root_* [[$driver getInst] getName]]} continue
+  set from [clock_centre [$driver getInst]]
+  foreach iterm [clock_loads $net] {
+    if {![clock_is_buffer [$iterm getInst]]} continue
+    set to [clock_centre [$iterm getInst]]
+    if {[clock_distance $from $to] <= $repeat_um} continue
+    set index [incr repeaters]
+    set buffer [clock_buffer clock_repeater_$index $::tree_master $net clk_repeater_$index [list $iterm] \
+      [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+    lappend ::tree_buffers $buffer
+  }
+}
+utl::info FLW 935 "clock tree: $repeaters repeaters on tree wires over $repeat_um um"
+
 set count [llength $::tree_buffers]
 detailed_placement
 foreach buffer $::tree_buffers {
@@ -123,7 +168,7 @@ dict for {unit root} [clock_tree_roots] {
   lappend wide [$root getName]
 }
 foreach net [$block getNets] {
-  if {[regexp {^clk_tree_\w+_[34]_\d+$} [$net getName]]} { lappend wide [$net getName] }
+  if {[regexp {^clk_(tree_\w+_[34]|repeater)_\d+$} [$net getName]]} { lappend wide [$net getName] }
 }
 foreach name $wide {
   assign_ndr -ndr clock_wide -net $name

@@ -110,7 +110,11 @@ switch $::env(ECO_CLOCK) {
 # extraction is read again over it, and the nets of the pads that the clock step added or removed keep the
 # estimate, since their extracted networks no longer match their pins. The estimate also clears the state that the filler removal
 # and the clock step leave, in which the repairs stop with EST-0104 (trial AB4).
+# The timer computes the estimate only when it is next asked for timing, and an estimate computed after the
+# extraction has been read overwrites it (trial AB5: -0.087 ns read as +0.158 ns), so timing is asked for
+# before the extraction is read again, and again once the pads' nets are estimated.
 estimate_parasitics -placement
+sta::worst_slack_cmd max
 read_extraction $stage
 set clock_changed [changed_nets $before [instance_state] 1]
 dict for {name net} $clock_changed {
@@ -120,7 +124,11 @@ dict for {name net} $clock_changed {
   }
   est::estimate_parasitic_net $sta_net
 }
+sta::worst_slack_cmd max
 utl::info FLW 965 "ECO: [dict size $clock_changed] nets of the clock step's pads take the placement estimate"
+puts "ECO after the clock step"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Antenna diodes of the router take a ninth load on some nets, whose fanout repair then hangs most of the
 # loads on one sg13g2_buf_1. The kit's slew limit of 2.5 ns passes such a buffer on a 300 fF net (1.9 ns of
