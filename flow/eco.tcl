@@ -298,7 +298,10 @@ utl::info FLW 957 "ECO: $path_buffers drivers over 0.4 ns of slew on setup paths
 # in trial Z4, +0.150 against -0.225 ns in run AB, because the nets that the repair changed were timed by the
 # wire-load model. On a fresh extraction it reads as the sign-off does (-0.024 ns in both in trial AA1, and
 # -0.225 ns in both on run AB's final layout).
-repair_timing -setup -sequence "unbuffer,sizeup,swap,clone" -setup_margin $::env(ECO_SETUP_MARGIN) \
+# The repair leaves buffers in: with the placement estimate, its buffer removal stopped the first round of
+# run AD with GRT-0703 (no routing segment at a pin) in the incremental global route, and the same round
+# without that move repaired through (trial AD1).
+repair_timing -setup -sequence "sizeup,swap,clone" -setup_margin $::env(ECO_SETUP_MARGIN) \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 puts "ECO after repair"

@@ -324,6 +324,33 @@ cell area and utilization that ``signoff`` reads from the final database.
      - not run
      - not run
      - not read
+   * - AC
+     - 933a5de clean clone, empty build
+     - ``make route`` (10 threads); the ECO of e99896e stopped in its second round
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 after detailed routing
+     - not read
+   * - AB3 to AB6
+     - the ECO's third and fourth rounds of 0bdd81f to 8c55fbf on run AB's final layout
+     - ECO trials, AB6 with ``signoff --only slack,electrical,clocks`` (4 threads)
+     - +0.029 signed off (AB6)
+     - 0 (AB6)
+     - +0.058 (AB6)
+     - not run
+     - not run
+     - not read
+   * - AC1
+     - the clock-tree stage of 8c55fbf on run AC's placement
+     - clock-tree stage (4 threads)
+     - not judged
+     - not judged
+     - not judged (911 hold buffers)
+     - not run
+     - not run
+     - not read
 
 Records, by title (each record names its runs, the cause it found and the figures before and after):
 
@@ -349,6 +376,8 @@ Records, by title (each record names its runs, the cause it found and the figure
 - Run Z: release 1.1 (and the trials ZT and Z2)
 - Run AA: release 1.2 (and trial Z4)
 - Run AB: release 1.3 (and the trials AA1, AA2, AB1 and AB2)
+- Runs AC and AD: one netlist, the ECO's parasitics and the tops of the trees (and the trials AB3 to AB6 and
+  AC1)
 
 ``minerva_dem_place.png`` is the placed layout of run AB (``make picture``), and
 ``minerva_dem_final.png`` its final layout (``make picture PICTURE_STAGE=final``), with the cells coloured by
