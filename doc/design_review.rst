@@ -187,8 +187,10 @@ case from that run.
        trim in the ECO's second round of the re-balance pads that came out late.
      - ``scripts/clock_check``, release run AB: insertion 2.607 ns and skew 0.497 ns at the slow corner
        pass. Release run AA, before the trim, missed insertion at 2.753 ns behind a re-balance pad on a
-       long tree net, and the trim took that layout to 2.525 ns (trial AA1). Closed for the limits, though
-       run AB's insertion delay takes 0.06 ns of the budget's 0.15 ns reserve
+       long tree net, and the trim took that layout to 2.525 ns (trial AA1). Run AC's east always-on tree,
+       one top buffer over 1,600 um, would have set the re-balance target at 2.678 ns; with the top stage
+       split over 1,200 um and repeaters on wires over 600 um, trial AD1 reached 2.706 ns at an SRAM clock
+       pin, 6 ps over the limit. *Open* on main (pending row), closed in release 1.3
    * - L2
      - Setup misses by 1.149 ns at the slow corner (587 endpoints), from the slicer to the lanes' error
        copies under 0.93 ns of clock skew.
@@ -200,8 +202,11 @@ case from that run.
        buffered: -0.142 ns, 39 endpoints; release run Z: -0.174 ns, 31 endpoints; release run AA, with
        drivers on failing paths buffered: -0.086 ns, 28 endpoints; release run AB, with a 0.15 ns margin
        in the second round: -0.225 ns, 7 endpoints at the lane adder. A third ECO round met setup on run
-       AA's layout (+0.044 ns, trial AA2) and gave -0.147 ns on run AB's (trial AB1). The finding stays
-       *open*
+       AA's layout (+0.044 ns, trial AA2) and gave -0.147 ns on run AB's (trial AB1). The ECO's repairs had
+       timed the nets they changed by the wire-load model (trial AB3); with a placement estimate under the
+       extraction, a useful-skew round and a fourth round, setup passes on run AB's layout (+0.029 ns,
+       trial AB6) and on run AD's (+0.004 ns, trial AD1, every group but DRC). No whole run has confirmed
+       it, so the finding stays *open*
    * - L3
      - In shift, the clk_ring flops clock about 2 ns ahead of the register bank's synchronizers, so hold
        misses by 1.266 ns and port skew on scan_clk is 1.741 ns against 1.2 ns.
@@ -252,7 +257,9 @@ case from that run.
        and puts a delay cell in front of each scan input's first flop whose functional hold slack is under
        0.10 ns, since the shift mode sees those flops 15 ps later (657f6ca).
      - Run W missed hold by 9 and 24 ps from ``scan_in[0]`` at the fast corner; runs Z, AA and AB meet
-       hold in both modes (+0.045, +0.055 and +0.059 ns worst). *Open* for the tree stage's margin of 0.12 ns
+       hold in both modes (+0.045, +0.055 and +0.059 ns worst). In trial AD1 the worst setup path carries
+       4.3 ns of the tree stage's hold delay cells (911 hold buffers on run AD's trees), and setup passes
+       there by 0.004 ns only. *Open* for the tree stage's margin of 0.12 ns
    * - L10
      - One register drives the enables of three gates, and the register bank's gate is driven through an
        inverter.

@@ -351,6 +351,24 @@ cell area and utilization that ``signoff`` reads from the final database.
      - not run
      - not run
      - not read
+   * - AD
+     - 8c55fbf clean clone, empty build; 6f94499 from the ECO on
+     - ``make signoff`` with ``--record`` (10 threads); the ECO's first round stopped with GRT-0703
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 after detailed routing
+     - not read
+   * - AD1
+     - run AD's routed database through the ECO of 9a6d326 (first round 4 threads, then 10), fill and GDS
+     - every ``signoff`` group but drc (10 jobs) and the project's scripts
+     - +0.004 signed off
+     - 0
+     - +0.006 (shift, typical corner)
+     - 0
+     - not run, LVS clean
+     - 1,367,225 (standard cells)
 
 Records, by title (each record names its runs, the cause it found and the figures before and after):
 
