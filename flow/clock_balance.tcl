@@ -10,17 +10,35 @@ proc balance_reaches_sram {iterm} {
   return 0
 }
 
-# Latest and mean arrival at the flops, mean arrival at the SRAMs and earliest arrival of each tree, in ns.
-proc balance_measure {trees corner} {
+# Latest and mean arrival at the flops, mean arrival at the SRAMs and earliest arrival of each tree, in ns, and
+# for each load of a root net (keyed by its pin's name) the latest flop, the mean SRAM arrival and the number of
+# flops below it.
+proc balance_load_sinks {iterm} {
+  if {[clock_is_sink $iterm]} { return [list $iterm] }
+  balance_sinks [[[$iterm getInst] findITerm X] getNet]
+}
+
+proc balance_measure {trees branches corner} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set found {}
   dict for {unit net} $trees {
     set flops {}
     set srams {}
-    foreach sink [balance_sinks $net] {
-      set arrival [balance_arrival $sink $corner]
-      if {[[[$sink getInst] getMaster] isBlock]} { lappend srams $arrival } else { lappend flops $arrival }
+    foreach branch [dict get $branches $unit] {
+      set load [lindex $branch 1]
+      set load_flops {}
+      set load_srams {}
+      foreach sink [balance_load_sinks $load] {
+        set arrival [balance_arrival $sink $corner]
+        if {[[[$sink getInst] getMaster] isBlock]} { lappend load_srams $arrival } else { lappend load_flops $arrival }
+      }
+      set key [$load getName]
+      dict set found load $key count [llength $load_flops]
+      if {[llength $load_flops]} { dict set found load $key latest [tcl::mathfunc::max {*}$load_flops] }
+      if {[llength $load_srams]} { dict set found load $key srams [balance_mean $load_srams] }
+      lappend flops {*}$load_flops
+      lappend srams {*}$load_srams
     }
     dict set found $unit latest [tcl::mathfunc::max {*}$flops]
     dict set found $unit earliest [tcl::mathfunc::min {*}$flops {*}$srams]
@@ -59,20 +77,15 @@ proc balance_remove {loads} {
 }
 
 # REGIONAL TREES
-# A tree starts at the net that the root buffer beside its gate drives. The loads of that net are split into a
-# flop branch and, where the tree builder gave the SRAMs a tree of their own, an SRAM branch.
+# A tree starts at the net that the root buffer beside its gate drives. Each load of that net is a branch of
+# its own (listed below, ahead of the padding): a flop branch, or an SRAM branch where the tree builder gave the
+# SRAMs buffers of their own. Branches are kept as a list of {kind load} pairs, one for each load. (A dictionary
+# of branch lists built with 'dict lappend' kept only the last load of each kind, so that with four SRAM loads on
+# the symbol buffer's root net one SRAM took eleven pads and arrived 2.1 ns after the other three, run AD.)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set corner [lindex $::env(CORNERS) 0]
 set trees [clock_tree_roots]
-set branches {}
-dict for {unit net} $trees {
-  dict set branches $unit flops {}
-  dict set branches $unit srams {}
-  foreach iterm [clock_loads $net] {
-    dict lappend branches $unit [expr {[balance_reaches_sram $iterm] ? "srams" : "flops"}] $iterm
-  }
-}
 set ::clock_placed {}
 set ::balance_pad_count 0
 
@@ -209,11 +222,21 @@ dict for {unit net} $trees {
   }
 }
 
+# The branches of each tree, once the steps above have moved its sinks.
+set branches {}
+dict for {unit net} $trees {
+  set loads {}
+  foreach iterm [clock_loads $net] {
+    lappend loads [list [expr {[balance_reaches_sram $iterm] ? "srams" : "flops"}] $iterm]
+  }
+  dict set branches $unit $loads
+}
+
 # PADDING
-# The flop branch of each tree is padded until its latest flop arrives with the latest flop of the slowest
+# Each flop branch of each tree is padded until its latest flop arrives with the latest flop of the slowest
 # tree, at the slow corner with placement parasitics. Matching the latest flops rather than the means keeps the
-# insertion delay at that of the slowest tree and the skew at the widest tree's own spread, so a flop branch may
-# overshoot by excess at most. An SRAM branch is padded to lead the mean of its tree's flops, as padded in the
+# insertion delay at that of the slowest tree and the skew at the widest branch's own spread, so a flop branch may
+# overshoot by excess at most. Each SRAM branch is padded to lead the mean of its tree's flops, as padded in the
 # same round, by sram_lead within the tolerance. That gives A_CLK to A_DOUT, the tightest path of both buffers,
 # more time. A pad's delay depends on what it drives, so the delays below give way to those of the pads in place
 # after each round. A pad that overshoots comes out again, and its master is not tried again on that branch.
@@ -224,51 +247,69 @@ set pad_delays {sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd1_1 0.27 sg13g2_buf_2
 set banned {}
 set rounds 8
 for {set round 1} {$round <= $rounds} {incr round} {
-  set measured [balance_measure $trees $corner]
+  set measured [balance_measure $trees $branches $corner]
   set pad_delays [dict merge $pad_delays [balance_pad_delays $corner]]
   if {$round == 1} {
-    set target [tcl::mathfunc::max {*}[lmap unit [dict keys $measured] { dict get $measured $unit latest }]]
+    set target [tcl::mathfunc::max {*}[lmap unit [dict keys $trees] { dict get $measured $unit latest }]]
   }
   set changed 0
   dict for {unit net} $trees {
     set report [format "clock balance: round %d, %-14s latest flop %.3f ns, mean %.3f ns" $round $unit \
       [dict get $measured $unit latest] [dict get $measured $unit flops]]
-    set shift 0.0
-    foreach branch {flops srams} {
-      if {$round == $rounds} break
-      if {$branch eq "flops"} {
-        set gap [expr {$target - [dict get $measured $unit latest]}]
-        set limit $excess
-      } elseif {[dict exists $measured $unit srams]} {
-        set gap [expr {[dict get $measured $unit flops] + $shift - $sram_lead - [dict get $measured $unit srams]}]
-        set limit $tolerance
-      } else {
-        break
+    # The flop branches first, so that the SRAM branches can follow the mean of the flops as padded.
+    set counts {flops 0 srams 0}
+    set removed {flops 0 srams 0}
+    set weighted 0.0
+    set flop_count 0
+    foreach kind {flops srams} {
+      foreach branch [dict get $branches $unit] {
+        lassign $branch branch_kind load
+        if {$branch_kind ne $kind || $round == $rounds} continue
+        set key [$load getName]
+        if {$kind eq "flops"} {
+          if {![dict exists $measured load $key latest]} continue
+          set gap [expr {$target - [dict get $measured load $key latest]}]
+          set limit $excess
+        } else {
+          if {![dict exists $measured load $key srams]} continue
+          set shift [expr {$flop_count ? $weighted / $flop_count : 0.0}]
+          set gap [expr {[dict get $measured $unit flops] + $shift - $sram_lead - [dict get $measured load $key srams]}]
+          set limit $tolerance
+        }
+        set allowed $pad_delays
+        if {[dict exists $banned $key]} { set allowed [dict remove $pad_delays {*}[dict get $banned $key]] }
+        set pads [balance_pads $gap $allowed $limit]
+        set last [[[clock_driver [$load getNet]] getInst] getMaster]
+        set delta 0.0
+        if {[llength $pads]} {
+          balance_insert ${unit}_$kind [list $load] $pads
+          set delta [tcl::mathop::+ 0.0 {*}[lmap pad $pads { dict get $allowed $pad }]]
+          incr changed [llength $pads]
+          dict incr counts $kind [llength $pads]
+        } elseif {$gap < -$limit && [balance_remove [list $load]]} {
+          dict lappend banned $key [$last getName]
+          set delta [expr {-[dict get $pad_delays [$last getName]]}]
+          incr changed
+          dict incr removed $kind
+        }
+        if {$kind eq "flops"} {
+          set count [dict get $measured load $key count]
+          set weighted [expr {$weighted + $delta * $count}]
+          incr flop_count $count
+        }
       }
-      set loads [dict get $branches $unit $branch]
-      set allowed $pad_delays
-      if {[dict exists $banned $unit$branch]} { set allowed [dict remove $pad_delays {*}[dict get $banned $unit$branch]] }
-      set pads [balance_pads $gap $allowed $limit]
-      set last [[[clock_driver [[lindex $loads 0] getNet]] getInst] getMaster]
-      if {[llength $pads]} {
-        balance_insert ${unit}_$branch $loads $pads
-        set shift [tcl::mathop::+ 0.0 {*}[lmap pad $pads { dict get $allowed $pad }]]
-        incr changed [llength $pads]
-        append report ", [llength $pads] $branch pads"
-      } elseif {$gap < -$limit && [balance_remove $loads]} {
-        dict lappend banned $unit$branch [$last getName]
-        set shift [expr {-[dict get $pad_delays [$last getName]]}]
-        incr changed
-        append report ", one $branch pad out"
-      }
+    }
+    foreach kind {flops srams} {
+      if {[dict get $counts $kind]} { append report ", [dict get $counts $kind] $kind pads" }
+      if {[dict get $removed $kind]} { append report ", [dict get $removed $kind] $kind pads out" }
     }
     if {[dict exists $measured $unit srams]} { append report [format ", SRAMs %.3f ns" [dict get $measured $unit srams]] }
     utl::info FLW 923 $report
   }
   if {!$changed} break
 }
-set earliest [tcl::mathfunc::min {*}[lmap unit [dict keys $measured] { dict get $measured $unit earliest }]]
-set latest [tcl::mathfunc::max {*}[lmap unit [dict keys $measured] { dict get $measured $unit latest }]]
+set earliest [tcl::mathfunc::min {*}[lmap unit [dict keys $trees] { dict get $measured $unit earliest }]]
+set latest [tcl::mathfunc::max {*}[lmap unit [dict keys $trees] { dict get $measured $unit latest }]]
 utl::info FLW 926 [format "clock balance: clk_core reaches its flops and SRAMs from %.3f to %.3f ns at the %s corner" \
   $earliest $latest $corner]
 

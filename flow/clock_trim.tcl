@@ -83,6 +83,75 @@ dict for {unit root} $trees {
     dict set removed $net $above
   }
 }
+
+# FASTER PADS
+# A branch can come out late by less than any of its pads' whole delay (trial AD1: two SRAMs of the symbol buffer
+# arrived at 2.67 ns on the first round's extraction, with the latest flop below no re-balance pad at 2.54 ns and
+# the pads in front of them at 0.70 and 0.31 ns). Each re-balance pad on a branch that is still late, with no
+# pad above or below it coming out, then takes the next faster master of swap_masters, one step at a time, as
+# long as the branch stays late and no leaf net of it falls below target - trim_window. Each step is timed on
+# the extraction, which still holds the pad's nets, since a new master leaves the pad's connections as they are.
+set swap_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+proc trim_branch {net corner} {
+  set late ""
+  set floor ""
+  foreach tree_net [balance_tree_nets $net] {
+    set leaf ""
+    foreach iterm [clock_loads $tree_net] {
+      if {![clock_is_sink $iterm]} continue
+      set arrival [balance_arrival $iterm $corner]
+      if {$leaf eq "" || $arrival > $leaf} { set leaf $arrival }
+    }
+    if {$leaf eq ""} continue
+    if {$late eq "" || $leaf > $late} { set late $leaf }
+    if {$floor eq "" || $leaf < $floor} { set floor $leaf }
+  }
+  list $late $floor
+}
+set touched {}
+foreach pad $trimmed {
+  foreach net [balance_tree_nets [[$pad findITerm X] getNet]] { dict set touched [$net getName] 1 }
+  set net [[$pad findITerm A] getNet]
+  while {$net ne "NULL" && [clock_driver $net] ne "" && [clock_is_buffer [[clock_driver $net] getInst]]} {
+    dict set touched [$net getName] 1
+    set net [[[[clock_driver $net] getInst] findITerm A] getNet]
+  }
+}
+set swapped 0
+dict for {unit root} $trees {
+  foreach net [lrange [balance_tree_nets $root] 1 end] {
+    set pad [[clock_driver $net] getInst]
+    if {![string match clock_pad_rebalance_* [$pad getName]] || [dict exists $touched [$net getName]]} continue
+    if {[lsearch -exact $trimmed $pad] >= 0} continue
+    sta::worst_slack_cmd max
+    lassign [trim_branch $net $corner] late floor
+    if {$late eq "" || $late <= $target + $trim_window} continue
+    set from [[$pad getMaster] getName]
+    set index [lsearch -exact $swap_masters $from]
+    if {$index < 0} continue
+    set held [$pad isDoNotTouch]
+    $pad setDoNotTouch 0
+    foreach faster [lrange $swap_masters [expr {$index + 1}] end] {
+      set previous [$pad getMaster]
+      $pad swapMaster [[ord::get_db] findMaster $faster]
+      sta::worst_slack_cmd max
+      lassign [trim_branch $net $corner] new_late new_floor
+      if {$new_floor < $target - $trim_window} {
+        $pad swapMaster $previous
+        sta::worst_slack_cmd max
+        break
+      }
+      utl::info FLW 948 [format "clock trim: %s from %s to %s, branch's leaves from %.3f-%.3f to %.3f-%.3f ns" \
+        [$pad getName] [$previous getName] $faster $floor $late $new_floor $new_late]
+      incr swapped
+      set late $new_late
+      set floor $new_floor
+      if {$late <= $target + $trim_window} break
+    }
+    $pad setDoNotTouch $held
+  }
+}
+
 clock_remove_pads $trimmed
-utl::info FLW 946 [format "clock trim: target %.3f ns at the %s corner, %d re-balance pads out" \
-  $target $corner [llength $trimmed]]
+utl::info FLW 946 [format "clock trim: target %.3f ns at the %s corner, %d re-balance pads out, %d faster" \
+  $target $corner [llength $trimmed] $swapped]
