@@ -179,12 +179,22 @@ The rule now serves only the first detailed route, and it gained 0.03 ns on the 
 Padding
 -------
 
-At the clock-tree stage, ``flow/clock_balance.tcl`` works on placement parasitics and pads the flop branch of
-each tree at its root until its latest flop arrives with the latest flop of the slowest tree. The SRAM
-branches are padded to lead the mean flop arrival of their trees by about 0.10 ns, which gives A_CLK to A_DOUT
-more time. The clk_ring tree is padded to the same target as the regional trees. The pads are
-sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd1_1 and sg13g2_buf_2. This padding serves the timing repair of the
-clock-tree stage only.
+At the clock-tree stage, ``flow/clock_balance.tcl`` works on placement parasitics. Each load of a tree's
+root net is a branch: each flop branch is padded at its input until its latest flop arrives with the latest
+flop of the slowest tree, and each SRAM branch until it leads the mean flop arrival of its tree by about 0.10
+ns, which gives A_CLK to A_DOUT more time. The clk_ring tree is padded to the same target as the regional
+trees. The pads are sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd1_1 and sg13g2_buf_2. This padding serves the
+timing repair of the clock-tree stage only, but that repair's hold buffers stay in the layout.
+
+Until dc26225 the script kept one load of each kind per tree: its branch lists were built with Tcl's
+``dict lappend``, which takes no nested keys, so only the last flop load and the last SRAM load of each root
+net were padded. That did little harm while each tree had one SRAM buffer at its top. Once the tree tops split
+over 1,200 um (8c55fbf), the symbol buffer's four SRAMs hung on four root loads, and run AD's clock-tree stage
+gave one of them, ``u_symbol_buffer.g_bank[3]``, eleven pads for the mean of all four: it arrived at 3.80 ns,
+2.1 ns after the other three. The hold repair of that stage then put up to 4.3 ns of delay cells on the paths
+into that SRAM's data inputs, which carried trial AD1's worst setup path (+0.004 ns). On run AD's placement the
+stage with the fix reaches every flop and SRAM from 2.249 to 2.574 ns (was 1.706 to 2.582 ns) and inserts 641
+hold buffers (was 911).
 
 Placement parasitics overrate the long clock nets. In run Q the latest flop of each tree read up to 0.5 ns
 later at the clock-tree stage than on the routed layout, and the difference varied from tree to tree. Pads
@@ -202,7 +212,11 @@ edge there. In run AA ``clock_pad_rebalance_8``, an sg13g2_buf_2 300 um from its
 re-balance on a fresh extraction of the first round's layout (``flow/clock_trim.tcl``). Its target is the
 latest flop below no re-balance pad. A pad comes out where its branch arrives more than 0.075 ns after the
 target and every leaf net of the branch, without the pad's measured delay, still arrives within 0.075 ns of
-it. The window is half of the 0.15 ns split within a tree.
+it. The window is half of the 0.15 ns split within a tree. Where taking a pad out would leave the branch
+early, the pad takes the next faster master (sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd1_1,
+sg13g2_buf_2), one step at a time and timed on the extraction each time, while the branch is still late and no
+leaf net of it falls below the window. On trial AD1's first-round extraction this brought the two late SRAMs
+of the symbol buffer from 2.673 to 2.573 ns (target 2.544 ns), where no pad could come out.
 
 The third ECO round pads single leaf nets for setup (useful skew, ``flow/clock_skew.tcl``). On run AB's
 final layout the worst setup endpoints were lane adder registers whose leaf nets arrived about 0.1 ns before
@@ -404,8 +418,8 @@ re-balanced trees.
 Not done
 --------
 
-- The re-balance counts its pads at fixed delays, and the trim only takes pads out. A branch that arrives
-  early stays early.
+- The re-balance counts its pads at fixed delays, and the trim only takes pads out or makes them faster. A
+  branch that arrives early stays early.
 - The placement does not follow the regions, and the register bank, the demapper and the east always-on tree
   span much of the core. The gates were not cloned per region.
 - The reference register of the port budgets still depends on the corners loaded, so the clock-tree stage
