@@ -62,6 +62,7 @@ if {$target eq ""} {
 }
 
 set trimmed {}
+set trimmed_delays {}
 dict for {unit root} $trees {
   set nets [balance_tree_nets $root]
   set removed [dict create $root 0.0]
@@ -77,6 +78,7 @@ dict for {unit root} $trees {
           [$driver getName] [[$driver getMaster] getName] $delay $floor $late [expr {$floor - $delay}] \
           [expr {$late - $delay}]]
         lappend trimmed $driver
+        dict set trimmed_delays [$driver getName] $delay
         set above [expr {$above + $delay}]
       }
     }
@@ -87,20 +89,45 @@ dict for {unit root} $trees {
 # FASTER PADS
 # A branch can come out late by less than any of its pads' whole delay (trial AD1: two SRAMs of the symbol buffer
 # arrived at 2.67 ns on the first round's extraction, with the latest flop below no re-balance pad at 2.54 ns and
-# the pads in front of them at 0.70 and 0.31 ns). Each re-balance pad on a branch that is still late, with no
-# pad above or below it coming out, then takes the next faster master of swap_masters, one step at a time, as
-# long as the branch stays late and no leaf net of it falls below target - trim_window. Each step is timed on
-# the extraction, which still holds the pad's nets, since a new master leaves the pad's connections as they are.
+# the pads in front of them at 0.70 and 0.31 ns). Each re-balance pad that stays, on a branch that is still
+# late once the pads above and below it that come out are counted, then takes the next faster master of
+# swap_masters, one step at a time, as long as the branch stays late and no leaf net of it falls below
+# target - swap_room. Each step is timed on the extraction, which still holds the pad's nets, since a new
+# master leaves the pad's connections as they are.
+# swap_room is wider than the window, because a branch can spread by more than the window itself: in run AE the
+# east always-on tree below one pad reached its leaves from 2.29 to 2.70 ns, and the window kept that pad, so
+# the latest flop read 2.736 ns at sign-off against the insertion limit of 2.7 ns. The insertion delay binds
+# the late side; on the early side 0.30 ns below the target keeps the total skew at about 0.4 ns, within its
+# limit of 0.6 ns (clocking note, section Arrivals).
+set swap_room 0.30
 set swap_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-proc trim_branch {net corner} {
+# Latest sink of the branch below a net and the earliest latest sink of its leaf nets, each less the measured
+# delays of the pads that come out above it (the trimmed pads stay in place until the end of this step).
+proc trim_branch {net corner removed} {
+  set shift 0.0
+  set up [[[clock_driver $net] getInst] findITerm A]
+  while {[set up_net [$up getNet]] ne "NULL" && [clock_driver $up_net] ne ""} {
+    set driver [[clock_driver $up_net] getInst]
+    if {[dict exists $removed [$driver getName]]} { set shift [expr {$shift + [dict get $removed [$driver getName]]}] }
+    if {![clock_is_buffer $driver]} break
+    set up [$driver findITerm A]
+  }
+  set shifts [dict create [$net getName] $shift]
   set late ""
   set floor ""
   foreach tree_net [balance_tree_nets $net] {
+    set shift [dict get $shifts [$tree_net getName]]
     set leaf ""
     foreach iterm [clock_loads $tree_net] {
-      if {![clock_is_sink $iterm]} continue
-      set arrival [balance_arrival $iterm $corner]
-      if {$leaf eq "" || $arrival > $leaf} { set leaf $arrival }
+      set inst [$iterm getInst]
+      if {[clock_is_sink $iterm]} {
+        set arrival [expr {[balance_arrival $iterm $corner] - $shift}]
+        if {$leaf eq "" || $arrival > $leaf} { set leaf $arrival }
+      } elseif {[clock_is_buffer $inst]} {
+        set below $shift
+        if {[dict exists $removed [$inst getName]]} { set below [expr {$below + [dict get $removed [$inst getName]]}] }
+        dict set shifts [[[$inst findITerm X] getNet] getName] $below
+      }
     }
     if {$leaf eq ""} continue
     if {$late eq "" || $leaf > $late} { set late $leaf }
@@ -108,23 +135,14 @@ proc trim_branch {net corner} {
   }
   list $late $floor
 }
-set touched {}
-foreach pad $trimmed {
-  foreach net [balance_tree_nets [[$pad findITerm X] getNet]] { dict set touched [$net getName] 1 }
-  set net [[$pad findITerm A] getNet]
-  while {$net ne "NULL" && [clock_driver $net] ne "" && [clock_is_buffer [[clock_driver $net] getInst]]} {
-    dict set touched [$net getName] 1
-    set net [[[[clock_driver $net] getInst] findITerm A] getNet]
-  }
-}
 set swapped 0
 dict for {unit root} $trees {
   foreach net [lrange [balance_tree_nets $root] 1 end] {
     set pad [[clock_driver $net] getInst]
-    if {![string match clock_pad_rebalance_* [$pad getName]] || [dict exists $touched [$net getName]]} continue
+    if {![string match clock_pad_rebalance_* [$pad getName]]} continue
     if {[lsearch -exact $trimmed $pad] >= 0} continue
     sta::worst_slack_cmd max
-    lassign [trim_branch $net $corner] late floor
+    lassign [trim_branch $net $corner $trimmed_delays] late floor
     if {$late eq "" || $late <= $target + $trim_window} continue
     set from [[$pad getMaster] getName]
     set index [lsearch -exact $swap_masters $from]
@@ -135,8 +153,8 @@ dict for {unit root} $trees {
       set previous [$pad getMaster]
       $pad swapMaster [[ord::get_db] findMaster $faster]
       sta::worst_slack_cmd max
-      lassign [trim_branch $net $corner] new_late new_floor
-      if {$new_floor < $target - $trim_window} {
+      lassign [trim_branch $net $corner $trimmed_delays] new_late new_floor
+      if {$new_floor < $target - $swap_room} {
         $pad swapMaster $previous
         sta::worst_slack_cmd max
         break
