@@ -369,6 +369,33 @@ cell area and utilization that ``signoff`` reads from the final database.
      - 0
      - not run, LVS clean
      - 1,367,225 (standard cells)
+   * - AD2
+     - the clock-tree stage of dc26225 on run AD's placement
+     - clock-tree stage (4 threads)
+     - not judged
+     - not judged
+     - not judged (641 hold buffers)
+     - not run
+     - not run
+     - not read
+   * - AE
+     - dc26225 clean clone, empty build; 64917ec from the ECO on
+     - ``make route`` (10 threads), then ``make signoff`` with ``--record`` (10 threads, 8 sign-off jobs)
+     - +0.040 signed off
+     - 0
+     - +0.024 (shift, fast corner)
+     - 0
+     - 0, LVS clean
+     - 1,356,008 (standard cells)
+   * - AF
+     - ae3d79e on a copy of run AE's build through detailed routing
+     - ``make signoff`` with ``--record`` (10 threads, 8 sign-off jobs)
+     - +0.091 signed off
+     - 0
+     - +0.014 (shift, fast corner)
+     - 0 (run AE's routing)
+     - 0, LVS clean
+     - 1,356,070 (standard cells)
 
 Records, by title (each record names its runs, the cause it found and the figures before and after):
 
@@ -396,7 +423,8 @@ Records, by title (each record names its runs, the cause it found and the figure
 - Run AB: release 1.3 (and the trials AA1, AA2, AB1 and AB2)
 - Runs AC and AD: one netlist, the ECO's parasitics and the tops of the trees (and the trials AB3 to AB6 and
   AC1)
+- Runs AE and AF: the branches of the tree stage and the trim's faster pads (and trial AD2)
 
-``minerva_dem_place.png`` is the placed layout of run AB (``make picture``), and
-``minerva_dem_final.png`` its final layout (``make picture PICTURE_STAGE=final``), with the cells coloured by
+``minerva_dem_place.png`` is the placed layout of runs AE and AF (``make picture``), and
+``minerva_dem_final.png`` run AF's final layout (``make picture PICTURE_STAGE=final``), with the cells coloured by
 unit and the trunk, gates and taps marked.
