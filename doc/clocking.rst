@@ -423,6 +423,10 @@ Not done
 
 - The re-balance counts its pads at fixed delays, and the trim only takes pads out or makes them faster. A
   branch that arrives early stays early.
+- In run AF the insertion delay meets its limit by 2 ps. The latest flop sits behind two sg13g2_buf_2
+  re-balance pads, the trim's fastest master, which take 0.22 and 0.34 ns at the far ends of long tree nets.
+  A pad is taken out only within the 0.075 ns window, while a faster master may go to 0.30 ns below the
+  target.
 - The placement does not follow the regions, and the register bank, the demapper and the east always-on tree
   span much of the core. The gates were not cloned per region.
 - The reference register of the port budgets still depends on the corners loaded, so the clock-tree stage

@@ -161,10 +161,15 @@ command's lines):
      - fails (clock_check)
      - passes
 
-Insertion passes by 2 ps. The trim holds each branch within 0.075 ns past its target on the ECO's own
-extraction, and the project's script reads sinks later than that extraction (run AE's late flop: 2.683 ns
-there, 2.736 ns in the script). Where that gap comes from was not analyzed; a smaller window or a target
-taken from the script's reading would leave more room.
+Insertion passes by 2 ps. The latest flop, ``u_symbol_buffer.bank_data[2][42]``, reads 2.655 ns on the
+first round's extraction and 2.660 ns on the second's and on the sign-off's parasitics, in a plain timing
+session; ``scripts/clock_check`` reads 2.698 ns, about 0.04 ns later, as the clocking note gives for run AB
+(the cause of that difference was not analyzed). Run AE's late flop read 2.683 ns on the first round's
+extraction, 2.697 ns on the sign-off's parasitics and 2.736 ns in the script. The flop sits behind two
+re-balance pads, ``clock_pad_rebalance_113`` and ``_123``, both sg13g2_buf_2, the fastest master of the
+trim, at 0.22 and 0.34 ns on the far ends of long tree nets; the trim had no faster step, and taking either
+out would have left the branch's early leaves below the window. A stronger last master, or a removal
+judged by the wider room as the faster masters are, would leave more margin.
 
 What this does not show
 -----------------------
