@@ -74,11 +74,15 @@ set_false_path -hold -from $reset_ports
 
 # RING CROSSING
 # The ring node and the register bank exchange a four-phase request and acknowledge through two-flop
-# synchronizers, and the held address, write data and read data do not change while the handshake runs. A held
-# bit is sampled no earlier than two clk_core periods after the request that qualifies it was launched, so every
-# path between the clocks is bounded to two clk_core periods. Hold is not checked because the clocks are
-# asynchronous.
-set_max_delay 13.888 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 13.888 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# synchronizers, and the held write flag, address, write data and read data do not change while the handshake runs.
+# The register specification (Register ring and register bank, section Crossing constraints) bounds every path of
+# the crossing at one clk_core period, in both directions: request into the first stage of its synchronizer on
+# clk_on_east, acknowledge into the first stage of its synchronizer on clk_ring, the held write flag, address and
+# write data into the core, and the read data register into the node. Acknowledge then rises or falls at most
+# 6.944 + 20.8 + 6.944 = 34.7 ns after the ring edge that moved request, before the next ring edge at 41.7 ns,
+# which keeps the handshake's ring cycles (same specification, section Handshake). Hold is not checked because
+# the clocks are asynchronous.
+set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

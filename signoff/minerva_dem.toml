@@ -40,8 +40,9 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
 # PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
-# Scan ports in the functional mode and every port in shift get half a period
-# of the clock that times them, since only the tester drives them.
+# Only the tester drives these ports. In the functional mode the scan ports get
+# half a clk_core period (3.472 ns); in shift every port gets 10 ns of the 40 ns
+# scan_clk period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
