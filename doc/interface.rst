@@ -113,12 +113,13 @@ Sample port
 -----------
 
 The front end presents one sample at a time on sample_i, sample_q (10-bit two's
-complement) and sample_gain (gain index), with sample_valid high for one
-cycle. During a burst sample_valid is high at every 36th edge, because
-clk_core is 36 times the sample clock. Between bursts samples may come at the
-same rate or not at all. sample_burst_start is read only at an edge that
-samples sample_valid, and marks that sample as sample 0 of a burst. It must
-come on one of the first 16 samples of the preamble.
+complement) and sample_gain (gain index), with sample_valid high for one cycle.
+During a burst sample_valid is high at every 36th edge, because clk_core is 36
+times the sample clock. After the last sample of a burst, sample_valid must
+stay low for 72 edges, unless link_abort ends the burst. Only then may samples
+come at the same rate. sample_burst_start is read only at an edge that samples
+sample_valid, and marks that sample as sample 0 of a burst. It must come on one
+of the first 16 samples of the preamble.
 
 The port takes the sample into its input register at that edge and holds it
 until the next valid sample, so the gated units can take it late. There is no
@@ -160,7 +161,7 @@ regions, which set the idle-listen power.
      - 2
      - capture from training symbol 0, N training symbols replayed TRAIN_PASSES times
      - symbol buffer, equalizer, demapper, LLR buffer
-     - last training symbol of the last pass read, or burst end before N symbols are stored
+     - last training symbol of the last pass read (with TRAIN_PASSES = 0, the last step over the training symbols), or burst end before N symbols are stored
    * - Replay
      - 3
      - payload symbols read from the backlog, one each replay interval
@@ -197,7 +198,9 @@ the new burst's words.
 Acquisition fails when it reaches the timeout sample of the datapath
 specification (section Symbol timing), or when sample_valid is absent for 72
 consecutive edges. The state then passes through Drain to Idle listen, and
-STATUS bit 4 is set.
+STATUS bit 4 is set. After a failure on missing samples, with the last sample
+at edge L, the state is Drain from edge L+73, and a burst start can be sampled
+at edge L+73 or later.
 
 Training passes
 ~~~~~~~~~~~~~~~
@@ -213,8 +216,9 @@ TRAIN_LENGTH = 0 and a burst that ends before N symbols are stored.
 
 With TRAIN_PASSES = 0 there is no training. The read pointer still steps
 over the N training symbols, one replay interval each, with no symbol passed
-on. The first payload read therefore comes N replay intervals after symbol
-N-1 is stored, and the equalizer works from the presets.
+on. The steps take the read slots from the one right after the capture write
+of symbol N-1, so the first payload read comes N replay intervals after that
+slot, and the equalizer works from the presets.
 
 Replay and Track
 ~~~~~~~~~~~~~~~~
@@ -261,7 +265,7 @@ STATUS (register 0x08) is read live. Its reset value is 0x00.
      -
    * - [3]
      - timing found
-     - timing found in this burst
+     - timing found in this burst, set only if timing found comes before link_abort is sampled high. With link_abort sampled while sample p+1 is held (p is the peak of the datapath specification, section Symbol timing), it may be either.
      - burst start
    * - [4]
      - acquisition failed
@@ -319,8 +323,8 @@ Latency and throughput
      - value
      - condition
    * - live latency
-     - 17 cycles
-     - In Track with the LLR buffer empty and llr_ready high, the word of a symbol whose second sample is sampled at edge E is in the output register (llr_valid high) from edge E+17
+     - 13 + R cycles (17 at 4 lanes)
+     - In Track with the LLR buffer empty and llr_ready high, the word of a symbol whose second sample is sampled at edge E is in the output register (llr_valid high) from edge E+13+R, with R = ceil(16 / MAC_LANES) of the datapath specification (section Pipeline)
    * - replay rate
      - one symbol every 4 cycles
      - In Replay with room in the LLR buffer, one LLR word every 4 cycles goes into the LLR buffer, and one every 4 cycles leaves the port while llr_ready is high
@@ -376,8 +380,8 @@ Where two requests can meet on one resource, the outcome is fixed as below.
      - ignored (STATUS bit 7 is set), and the sample is an ordinary sample of the running burst
    * - burst start in Drain
      - accepted, as in Idle listen
-   * - timing found and acquisition timeout in one cycle
-     - timing found wins
+   * - peak decided while sample 160 is processed
+     - the timeout is given
    * - timing found and link_abort
      - the abort wins
 

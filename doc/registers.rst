@@ -304,8 +304,9 @@ The presets are 16-bit two's complement values, and the equalizer loads each
 tap as preset << 2 (1.0 = 0x2000). All presets reset to zero, and training
 starts from an empty equalizer. The reset values of the other registers are
 the defaults given in the datapath specification (section Defaults). CFO is
-the 20-bit two's complement carrier offset of the last acquisition in units
-of 2^-20 turn per sample. STATUS and CFO are read live on the clk_core edge
+the 20-bit two's complement carrier offset in units of 2^-20 turn per sample.
+CFO is cleared at burst start and loaded when the estimate is ready, whether
+or not timing is then found. STATUS and CFO are read live on the clk_core edge
 that carries out the read. Because the three CFO bytes are separate reads,
 CFO should be read between bursts.
 

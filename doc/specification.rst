@@ -166,7 +166,8 @@ Multiplying by conj(c) only swaps and negates the axes. The peak p is the first 
 sample p+1 is processed, and timing_found pulses while sample p+1 is still held. Sample p+1 is
 the first sample of training symbol 0, and its index counted from the burst-start sample is the
 timing index of the test cases. If no peak has been decided when sample 160 is processed, timeout
-pulses instead. Timing found and timeout are never both given for one burst.
+pulses instead. A peak decided while sample 160 is processed is not taken, and timeout pulses instead.
+Timing found and timeout are never both given for one burst.
 
 At the nominal input level a training symbol reaches +-160 per axis, which puts the peak near
 7 * 2 * 160^2 / 128 = 2,800. The differential code of B has aperiodic sidelobes of at most 1
