@@ -32,6 +32,28 @@ clock-trees:
 	  || exit 1;))
 	cat $(CHECKS_BUILD)/clock_trees/*.txt
 
+# RING CROSSING REPORT
+# Every path between clk_ring and clk_core in the functional mode at both corners, with the group of the
+# register specification that it belongs to and its slack against the crossing bound. CROSSING_STAGE=route
+# reads the routed database before the ECO with the ECO's first extraction, CROSSING_STAGE=final the final
+# database with the sign-off's parasitics.
+CROSSING_STAGE ?= final
+crossing_odb = $(if $(filter route,$(CROSSING_STAGE)),$(ROUTED_ODB),$(FINAL_ODB))
+crossing_spef = $(if $(filter route,$(CROSSING_STAGE)),$(FLOW_RESULTS)/5_2_route_$(firstword $(subst _, ,$(1))).spef,\
+  $(BUILD)/signoff/minerva_dem/parasitics/$(1).spef)
+
+.PHONY: crossing-paths
+crossing-paths:
+	$(if $(filter route final,$(CROSSING_STAGE)),,$(error CROSSING_STAGE is $(CROSSING_STAGE): give route or final))
+	@mkdir -p $(CHECKS_BUILD)/crossing_paths
+	$(foreach corner,$(TREES_CORNERS),CROSSING_CORNER=$(corner) CROSSING_LIBERTY="$(call trees_liberty,$(corner))" \
+	  CROSSING_ODB=$(crossing_odb) CROSSING_SPEF=$(call crossing_spef,$(corner)) \
+	  CROSSING_SDC=constraints/minerva_dem_func.sdc \
+	  CROSSING_REPORT=$(CHECKS_BUILD)/crossing_paths/$(CROSSING_STAGE)_$(corner).txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/crossing_paths.tcl \
+	  > $(CHECKS_BUILD)/crossing_paths/$(CROSSING_STAGE)_$(corner).log || exit 1;)
+	grep -H '^group' $(CHECKS_BUILD)/crossing_paths/$(CROSSING_STAGE)_*.txt
+
 # DOCUMENT TABLES
 # The result tables of the clocking and integration notes, from the clock-tree reports, the sign-off run's
 # clock_check facts and the views of one build. RUN names that build's run in the tables.

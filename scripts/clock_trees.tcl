@@ -1,16 +1,7 @@
 # LIBRARIES AND PARASITICS
 # One corner a session, as the sign-off times it.
-foreach library $::env(TREES_LIBERTY) {
-  read_liberty $library
-}
-read_db $::env(TREES_ODB)
-sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(TREES_SPEF)] 1]
-read_spef $::env(TREES_SPEF)
-sta::set_path_divider /
-set ::clock_tree_built 1
-read_sdc $::env(TREES_SDC)
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
+source [file join [file dirname [info script]] corner_session.tcl]
+corner_session $::env(TREES_LIBERTY) $::env(TREES_ODB) $::env(TREES_SPEF) $::env(TREES_SDC)
 
 proc late {name} {
   format %.3f [get_property [get_pins $name] arrival_max_rise]
