@@ -39,8 +39,8 @@ clock-trees:
 # database with the sign-off's parasitics.
 CROSSING_STAGE ?= final
 crossing_odb = $(if $(filter route,$(CROSSING_STAGE)),$(ROUTED_ODB),$(FINAL_ODB))
-crossing_spef = $(if $(filter route,$(CROSSING_STAGE)),$(FLOW_RESULTS)/5_2_route_$(firstword $(subst _, ,$(1))).spef,\
-  $(BUILD)/signoff/minerva_dem/parasitics/$(1).spef)
+crossing_spef = $(strip $(if $(filter route,$(CROSSING_STAGE)),$(FLOW_RESULTS)/5_2_route_$(firstword $(subst _, ,$(1))).spef,\
+  $(BUILD)/signoff/minerva_dem/parasitics/$(1).spef))
 
 .PHONY: crossing-paths
 crossing-paths:
