@@ -193,7 +193,8 @@ case from that run.
        pin, 6 ps over the limit, because the tree stage padded one SRAM of four for all of them. With each
        root load padded on its own (dc26225), run AE reached 2.736 ns at a flop of the east always-on
        tree, whose branch spread wider than the trim's window; with a late pad given a faster master
-       (ae3d79e), run AF passes at 2.698 ns, skew 0.406 ns. *Closed* in run AF, 2 ps inside the limit
+       (ae3d79e), run AF passes at 2.698 ns, skew 0.406 ns, and release run AG (ced4416) at 2.590 ns, skew
+       0.388 ns. *Closed* in release run AG
    * - L2
      - Setup misses by 1.149 ns at the slow corner (587 endpoints), from the slicer to the lanes' error
        copies under 0.93 ns of clock skew.
@@ -209,8 +210,8 @@ case from that run.
        timed the nets they changed by the wire-load model (trial AB3); with a placement estimate under the
        extraction, a useful-skew round and a fourth round, setup passes on run AB's layout (+0.029 ns,
        trial AB6) and on run AD's (+0.004 ns, trial AD1, every group but DRC). With the tree stage's
-       branches fixed, run AE met setup at +0.040 ns and run AF at +0.091 ns, both SIGNOFF PASS. *Closed*
-       in run AF (its stages through routing are run AE's)
+       branches fixed, run AE met setup at +0.040 ns, run AF at +0.091 ns and release run AG, from an empty
+       build, at +0.049 ns, all SIGNOFF PASS. *Closed* in release run AG
    * - L3
      - In shift, the clk_ring flops clock about 2 ns ahead of the register bank's synchronizers, so hold
        misses by 1.266 ns and port skew on scan_clk is 1.741 ns against 1.2 ns.
@@ -264,9 +265,9 @@ case from that run.
        hold in both modes (+0.045, +0.055 and +0.059 ns worst). In trial AD1 the worst setup path carries
        4.3 ns of the tree stage's hold delay cells (911 hold buffers on run AD's trees), and setup passes
        there by 0.004 ns only. Those cells came from one SRAM that the tree stage had left 2.1 ns late, not
-       from the margin; with that fixed the stage inserts 641 (runs AE and AF), and run AF meets hold by
-       0.014 ns and setup by 0.091 ns. *Open* for the tree stage's margin of 0.12 ns, since the reference
-       register still depends on the corners loaded
+       from the margin; with that fixed the stage inserts 641 (runs AE and AF) and 559 (run AG), and release
+       run AG meets hold by 0.028 ns and setup by 0.049 ns. *Open* for the tree stage's margin of
+       0.12 ns, since the reference register still depends on the corners loaded
    * - L10
      - One register drives the enables of three gates, and the register bank's gate is driven through an
        inverter.

@@ -396,6 +396,16 @@ cell area and utilization that ``signoff`` reads from the final database.
      - 0 (run AE's routing)
      - 0, LVS clean
      - 1,356,070 (standard cells)
+   * - AG
+     - ced4416 clean clone, empty build
+     - release run 1.4, ``make signoff`` with ``--record`` (10 threads, 8 sign-off jobs) and
+       ``signoff run --release`` beside the project's scripts (6 jobs)
+     - +0.049 signed off
+     - 0
+     - +0.028 (func and shift, fast corner)
+     - 0
+     - 0, LVS clean
+     - 1,356,783 (standard cells)
 
 Records, by title (each record names its runs, the cause it found and the figures before and after):
 
@@ -424,7 +434,8 @@ Records, by title (each record names its runs, the cause it found and the figure
 - Runs AC and AD: one netlist, the ECO's parasitics and the tops of the trees (and the trials AB3 to AB6 and
   AC1)
 - Runs AE and AF: the branches of the tree stage and the trim's faster pads (and trial AD2)
+- Run AG: release 1.4, the ring crossing at one clk_core period (and the two Liberty revisions)
 
-``minerva_dem_place.png`` is the placed layout of runs AE and AF (``make picture``), and
-``minerva_dem_final.png`` run AF's final layout (``make picture PICTURE_STAGE=final``), with the cells coloured by
+``minerva_dem_place.png`` is the placed layout of run AG (``make picture``), and
+``minerva_dem_final.png`` run AG's final layout (``make picture PICTURE_STAGE=final``), with the cells coloured by
 unit and the trunk, gates and taps marked.
