@@ -184,7 +184,6 @@ Release bars
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  slack        36 of 36 items passed, 223 s
    PASS  clocks       13 of 13 items passed, 346 s
    PASS  drc          3 of 3 items passed, 858 s
@@ -193,7 +192,8 @@ Release bars
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
    SIGNOFF PASS minerva_dem: 30 passed; not applicable: lock, frozen, levels, faults
 
-The release bars leave the kit's extra DRC rules out at this size; the sign-off of ``make signoff`` ran them
+The lock line (not applicable in the clone) is left out above. The release bars leave the kit's extra DRC
+rules out at this size; the sign-off of ``make signoff`` ran them
 and passed. The record check compared with ``runs/signoff.csv`` as run AG's sign-off had just written it, so
 it passes by construction in this run and holds later runs to run AG. Release 1.4 is therefore ced4416.
 
